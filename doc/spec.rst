@@ -1,0 +1,289 @@
+Cayambe-ACQ specification
+=========================
+
+Cayambe-ACQ is the assisted-GPS acquisition engine of the CDMA2000 1x telematics
+modem. It captures a 4 ms snapshot of GPS L1 samples and then searches it for one
+satellite after another. For each satellite the host gives a PRN, a code-phase
+window start and a carrier frequency word (the Doppler estimate from IS-801
+assistance). The engine correlates the snapshot against 128 half-chip code
+hypotheses, turns each 1 ms of correlation into 16 Doppler bins with an FFT, adds
+the bin energies of the four 1 ms blocks into a 128 x 16 grid, and reports the
+strongest cell and the strongest cell outside its neighbourhood.
+
+The block is one flat level, ``cayambe_acq``, on sky130hd at 78.6432 MHz (64 times
+the 1.2288 Mcps CDMA chip rate), with eight ``sky130_sram_2kbyte_1rw1r_32x512_8``
+macros. Ports, registers, jobs, reports and resets are in the Cayambe-ACQ interface
+document. This document gives the computation, the units and the physical plan.
+
+Main numbers
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - acq_clk period
+     - 12.715 ns, half period 6.358 ns
+   * - sample rate
+     - 2.046 Msps, two samples a C/A chip, after 8:1 integrate and dump of 16.368 Msps
+   * - snapshot
+     - 1,023 words of 8 samples (8,184 samples, 4 ms); words 0 to 511 in bank S0,
+       512 to 1,022 in S1
+   * - partial sum
+     - 16 words (128 samples, 62.56 us), 16-bit I and Q
+   * - block
+     - 16 partial sums (1 ms); four blocks a snapshot
+   * - Doppler bins
+     - 16, spaced 2.046 MHz / 2048 = 999.0 Hz, -8 to +7 around the frequency word
+   * - lanes
+     - LANES = 32 hypotheses at a time, in two groups of 16 (LANES = 16 also builds)
+   * - pass
+     - LANES hypotheses over the snapshot, 1,024 cycles (1,023 words and one idle)
+   * - satellite
+     - 128 / LANES passes, 4,096 cycles at 32 lanes plus the change-over, under 4,200
+
+Computation
+-----------
+
+The reference model (``model/acq_model.py``) implements this section and the report
+rules of the interface document exactly. Everything is integer arithmetic, and the
+RTL must give the same bits.
+
+Samples
+~~~~~~~
+
+Snapshot sample *n* (0 to 8,183) is ``I(n) + j Q(n)`` with the two-bit values of the
+interface document. Word 1,023 does not exist and counts as eight zero samples.
+
+Carrier wipe-off
+~~~~~~~~~~~~~~~~
+
+For a frequency word *F* the carrier phase of sample *n* is ``(n * F) mod 2**32``,
+restarted at sample 0 for every pass. Its top three bits *i* select a rotation
+from these tables (each entry is the cosine and sine at (i + 0.5) x 45 degrees,
+rounded to 1 or 2)::
+
+    COS = [ 2,  1, -1, -2, -2, -1,  1,  2]
+    SIN = [ 1,  2,  2,  1, -1, -2, -2, -1]
+
+The wiped sample is ``Iw = I*COS[i] + Q*SIN[i]`` and ``Qw = Q*COS[i] - I*SIN[i]``,
+both in -9 to +9. A signal at carrier word *F* is therefore brought to zero
+frequency. *F* is read as unsigned; a negative Doppler is its two's complement.
+
+Code replica
+~~~~~~~~~~~~
+
+The C/A code of PRN *p* is the usual Gold code: G1 with feedback from stages 3
+and 10, G2 from stages 2, 3, 6, 8, 9 and 10, both starting at all ones, and chip
+``G1[10] xor G2[s1] xor G2[s2]`` with the IS-GPS-200 tap pair (s1, s2) of PRN *p*.
+Chip value 0 counts as +1 and 1 as -1.
+
+Hypothesis *h* (0 to 127) of a search with window start *W* has code phase
+``c = (W + h) mod 2046`` in half-chips. Its replica at sample *n* is the chip
+``floor(((n - c) mod 2046) / 2)``. So a code phase *c* means that a code period
+starts at sample *c*.
+
+Correlation
+~~~~~~~~~~~
+
+The partial sum of hypothesis *h*, block *b* (0 to 3) and index *s* (0 to 15) adds
+``replica(n) * (Iw(n) + j Qw(n))`` over the 128 samples of words
+``256 b + 16 s`` to ``256 b + 16 s + 15``. Each part lies within -1,152 and +1,152
+and is held in 16 bits. The last partial sum (b = 3, s = 15) holds 15 real words
+and the zero word.
+
+FFT
+~~~
+
+Each block of 16 partial sums ``x[0..15]`` goes through a 16-point radix-2\ :sup:`2`
+decimation-in-frequency FFT. Only the twiddle multiplication rounds. With complex
+integers throughout:
+
+1. ``a[n] = x[n] + x[n+8]`` and ``a[n+8] = x[n] - x[n+8]``, for n = 0 to 7.
+2. For n = 0 to 3: ``b[n] = a[n] + a[n+4]``, ``b[n+4] = a[n] - a[n+4]``,
+   ``b[n+8] = a[n+8] - j a[n+12]``, ``b[n+12] = a[n+8] + j a[n+12]``.
+3. ``c[4m + t] = rot(b[4m + t], t * E[m])`` for m, t = 0 to 3, with
+   ``E = [0, 2, 1, 3]``. ``rot(v, e)`` multiplies by ``WC[e] - j WS[e]``, where
+   ``WC[e] = round(4096 cos(2 pi e / 16))`` and ``WS[e] = round(4096 sin(2 pi e / 16))``
+   (4096, 3784, 2896, 1567, 0, -1567, -2896, -3784 for e = 0 to 7 in WC; WS is WC
+   shifted by four), and rounds each part by ``(v + 2048) >> 12`` (arithmetic shift).
+   So ``re = (vr*WC + vi*WS + 2048) >> 12`` and ``im = (vi*WC - vr*WS + 2048) >> 12``.
+4. For each m: ``d0 = c[4m] + c[4m+2]``, ``d2 = c[4m] - c[4m+2]``,
+   ``d1 = c[4m+1] + c[4m+3]``, ``d3 = c[4m+1] - c[4m+3]``, and
+   ``Y[0] = d0 + d1``, ``Y[2] = d0 - d1``, ``Y[1] = d2 - j d3``, ``Y[3] = d2 + j d3``.
+5. ``X[B[m] + 4 q] = Y[q]`` for q = 0 to 3, with ``B = [0, 2, 1, 3]``.
+
+Without the rounding this is ``X[k] = sum x[s] exp(-2 pi j k s / 16)``. The parts
+need 17, 18, 19, 20 and 21 bits after steps 1 to 5 and never overflow there. FFT
+index *k* is Doppler bin *k* for k < 8 and *k* - 16 above.
+
+Energy and grid
+~~~~~~~~~~~~~~~
+
+For each hypothesis, bin and block, ``E = Xr**2 + Xi**2`` and
+``e = min(E >> SCALE, 65535)``. The grid cell takes *e* at block 0 and
+``min(cell + e, 65535)`` at blocks 1 to 3. The job's SATURATED bit is set when
+either minimum clips anywhere in its grid.
+
+Peak
+~~~~
+
+The peak is the cell of highest energy and the second peak the highest outside the
+peak's neighbourhood, with the ties and the neighbourhood of the interface
+document. With hypothesis *hp* and index *kp*, the report's PHASE is
+``(W + hp) mod 2046`` and BIN is *kp* as a signed 4-bit number.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - clock
+     - job
+   * - capture
+     - ``acq_capture``
+     - smp_clk, acq_clk
+     - integrate and dump, requantise, pack words, sample FIFO into acq_clk, snapshot
+       writes, time tag
+   * - system time
+     - ``acq_systime``
+     - acq_clk
+     - 36-bit counter loaded from ``st_time``
+   * - snapshot banks
+     - ``acq_snapshot``
+     - acq_clk
+     - S0 and S1 on port 0, written by capture and read by the search
+   * - sequencer
+     - ``acq_seq``
+     - acq_clk
+     - job FIFO read side, capture control, pass and block counting, grid ownership,
+       done count, snapshot flags
+   * - wipe-off
+     - ``acq_wipeoff``
+     - acq_clk
+     - carrier NCO with eight phases a cycle, rotation of eight samples
+   * - code replica
+     - ``acq_code``
+     - acq_clk
+     - C/A code at 4 chips a cycle, replica window of LANES + 7 samples, pre-roll of
+       the next job's start state
+   * - correlator
+     - ``acq_corr_group`` x2, ``acq_corr_lane``
+     - acq_clk
+     - each lane multiplies 8 wiped samples by its 8 replica signs, adds them in a
+       registered tree, accumulates 16 words and dumps; a group shifts its LANES/2
+       dumps into its partial-sum macro at one word a cycle
+   * - partial-sum banks
+     - ``acq_psum``
+     - acq_clk
+     - P0 (group 0) and P1 (group 1), written on port 0, read on port 1, halves
+       alternate by block
+   * - FFT
+     - ``acq_fft``, ``acq_fft_path`` x2
+     - acq_clk
+     - radix-2\ :sup:`2` single-delay feedback, one point a cycle a path, pipelined
+       twiddle multiplier
+   * - energy
+     - ``acq_energy``
+     - acq_clk
+     - pipelined squares, scaling, saturating read-modify-write into the accumulating
+       grid, block 0 written without a read
+   * - grid banks
+     - ``acq_grid``
+     - acq_clk
+     - grid A in G0 and G1, grid B in G2 and G3; port 1 read, port 0 written with the
+       byte mask
+   * - peak search
+     - ``acq_peak``
+     - acq_clk
+     - two scans of the finished grid at four cells a cycle, report word, 4-entry
+       report FIFO and the report port
+   * - host interface
+     - ``acq_ahb``
+     - hclk
+     - AHB-Lite subordinate, registers, job FIFO write side, mirror of acq status
+   * - wrappers
+     - ``acq_sram``, ``acq_clock_gate``, ``acq_sync``, ``acq_reset_sync``,
+       ``acq_async_fifo``
+     -
+     - SRAM with read capture flops, ``sky130_fd_sc_hd__sdlclkp`` clock gate,
+       synchroniser, reset-flag synchroniser, Gray-pointer FIFO
+
+Hypothesis *h* of pass *p* sits in lane ``h mod LANES`` and group
+``(h mod LANES) / (LANES/2)``. At 32 lanes, pass *p* covers hypotheses 32p to
+32p + 31, group 0 the first 16 and group 1 the last 16.
+
+A pass reads words 0 to 1,022 at one a cycle and then one zero word, so every lane
+dumps 64 partial sums on the same 16-cycle cadence. While pass *p* correlates, the
+FFT works on the block before and the energy unit adds the block before that. The
+last block of a pass is finished during the first block of the next pass. Each
+block carries its grid, pass and block number, so the grid switch at a satellite
+boundary follows the data. 1,023 words are exactly four code periods, so a new
+pass starts the code generator LANES/2 chips further on, which a one-step jump of
+its LFSR states provides. The next job's start state is stepped in the background.
+
+Peak search on a finished grid takes two scans of 512 cycles and has the next
+satellite's whole run before that grid is written again. When the report FIFO is
+full the peak unit waits, its grid stays busy, and the sequencer does not start a
+job that needs that grid.
+
+Memories and address maps
+-------------------------
+
+All eight macros are ``sky130_sram_2kbyte_1rw1r_32x512_8``. Read data appears after
+the falling edge, so ``acq_sram`` captures it in flops at the next rising edge: a
+read issued in cycle *t* is seen in cycle *t* + 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - port 0
+     - port 1
+     - address
+   * - S0, S1
+     - capture writes, search reads
+     - unused
+     - word *w* at ``w mod 512`` of S\ ``w/512``
+   * - P0, P1
+     - lane dumps
+     - FFT reads
+     - ``{half, lane[3:0], s[3:0]}``, data ``{Q[15:0], I[15:0]}``; half = block
+       number mod 2, counted over the whole run
+   * - G0 to G3
+     - energy writes, byte mask
+     - energy reads, peak reads
+     - local hypothesis ``hl = 16 p + lane`` (0 to 63) and index *k*: word
+       ``{hl[5:0], k[2:0]}``, bits [15:0] for k < 8 and [31:16] for k >= 8
+
+Unit interfaces
+---------------
+
+The units meet at these signals, all in acq_clk. A pulse is one cycle high.
+
+Capture to snapshot and sequencer: ``cap_start`` (pulse from the sequencer),
+``cap_active``, ``cap_done`` and ``cap_abort`` (pulses), ``smp_ready`` (the sample
+domain is out of reset), ``cap_tag[35:0]``, and the write stream ``snap_wr_en``,
+``snap_wr_addr[9:0]``, ``snap_wr_data[31:0]``.
+
+Job FIFO to sequencer: ``job_valid`` (not empty, show-ahead), ``job_data[63:0]``
+(``{JOB_FREQ, JOB_CTRL}``), ``job_pop``.
+
+Sequencer and correlator to the FFT, energy and peak units: ``blk_valid`` (pulse,
+a block of partial sums is complete in P0 and P1), ``blk_half``, ``blk_pass[1:0]``,
+``blk_index[1:0]``, ``blk_grid``, ``blk_last`` (block 3 of the last pass), and the
+job descriptor ``desc_valid`` (pulse, in job order, before the job's first block),
+``desc_grid``, ``desc_tag[7:0]``, ``desc_prn[5:0]``, ``desc_window[10:0]``,
+``desc_scale[4:0]``, ``desc_invalid``, ``desc_snap_seq``. The FFT reads P0 and P1
+through ``psum_rd_en`` and ``psum_rd_addr[8:0]``, starting within 16 cycles of
+``blk_valid`` at one word a cycle. Back to the sequencer: ``grid_free[1:0]``.
+
+Report port to sequencer: ``rpt_taken`` (``rpt_valid`` and ``rpt_ready``), which
+counts a search as done.
+
+Sequencer to the host mirror: ``snap_valid``, ``capturing``, ``snap_seq``,
+``done_count[3:0]``, ``tag[35:0]``.
