@@ -346,8 +346,9 @@ The system-time counter counts acq_clk cycles (36 bits, wrapping). When ``st_val
 is high at an edge, the counter takes ``st_time`` at that edge and counts on from it,
 so one cycle later it reads ``st_time + 1``.
 
-The time tag of a snapshot is the counter's value at the first acq_clk edge at or
-after the smp_clk edge that samples the first raw sample of word 0. The tag may be
+The time tag of a snapshot is the value that the counter takes at the first
+acq_clk edge at or after the smp_clk edge that samples the first raw sample of
+word 0 (the value it then holds for one cycle). The tag may be
 late by at most one count (it lies in [true, true + 1]); this is the tolerance of
 the crossing. Word 0's first raw sample is taken at the first smp_clk edge on which
 the capture has started.
