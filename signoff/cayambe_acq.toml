@@ -1,0 +1,38 @@
+# Cayambe-ACQ, the flat level as implemented
+include = "signoff/cayambe_acq.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/cayambe_acq/synth.v"
+odb = "build/cayambe_acq/final.odb"
+gds = "build/cayambe_acq/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/cayambe_acq_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/cayambe_acq_shift.sdc"]
+
+# kit SRAM; the bench uses our own model, which has the kit model's timing but prints nothing
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+# drivers and loads of every port, from the specification's interface section
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+[power]
+workload = "test=workload"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after placement by the flow's own script"
