@@ -13,11 +13,13 @@ module acq_snapshot (
 );
 
   // port 0 belongs to the capture while it runs
+  // The capture's write enable is registered, so its last word arrives in the cycle
+  // after cap_active falls. The write itself claims the port, not cap_active.
   logic       access;
   logic [9:0] address;
 
-  assign access = cap_active ? snap_wr_en : read_en;
-  assign address = cap_active ? snap_wr_addr : read_address;
+  assign access = snap_wr_en || (!cap_active && read_en);
+  assign address = snap_wr_en ? snap_wr_addr : read_address;
 
   logic       select0;
   logic       select1;
@@ -33,7 +35,7 @@ module acq_snapshot (
     end else begin
       select0 <= access && !address[9];
       select1 <= access && address[9];
-      write <= cap_active;
+      write <= snap_wr_en;
       bank_line <= {bank_line[1:0], address[9]};
     end
   end
