@@ -339,6 +339,13 @@ search when its report is taken at the port, a capture when it completes or abor
 and the count is mirrored into hclk. BUSY is 1 whenever the two differ, so a host
 that polls BUSY after its last job write never sees a false idle.
 
+After ``hresetn`` the hclk side counts from zero, and the jobs that the acq domain
+had already taken from the job FIFO stay owed until they finish. Until the first
+mirror after the release arrives, BUSY reads 1 (at most 8 hclk cycles at the
+nominal clock rates). A job whose JOB_CTRL write was cut by ``hresetn`` holds BUSY
+at 1 until it finishes if the acq domain took it before the reset arrived there,
+and is otherwise lost with the queued jobs and never sets BUSY.
+
 System time and the time tag
 ----------------------------
 

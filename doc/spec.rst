@@ -285,5 +285,10 @@ through ``psum_rd_en`` and ``psum_rd_addr[8:0]``, starting within 16 cycles of
 Report port to sequencer: ``rpt_taken`` (``rpt_valid`` and ``rpt_ready``), which
 counts a search as done.
 
-Sequencer to the host mirror: ``snap_valid``, ``capturing``, ``snap_seq``,
-``done_count[3:0]``, ``tag[35:0]``.
+Sequencer to the host mirror: ``job_pop`` (counted as a job taken, even when a
+clear of the FIFO's read side cuts the pop), ``snap_valid``, ``capturing``,
+``snap_seq``, ``done_count[5:0]``, ``tag[35:0]``. At most 17 jobs are owed at a
+time: 8 in the job FIFO, a capture in the sequencer, and 4 descriptors and 4
+reports in the peak unit. Fewer than 8 job writes complete while the mirror is up
+to 40 hclk cycles old, so the 6-bit counts of the host interface never drift 64
+apart.

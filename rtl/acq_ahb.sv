@@ -30,11 +30,11 @@ module acq_ahb #(
   input  logic        job_full,
   input  logic [3:0]  job_count,
   input  logic        job_seen,
-  input  logic        job_popped,
+  input  logic        job_taken,
   input  logic        snap_valid,
   input  logic        capturing,
   input  logic        snap_seq,
-  input  logic [3:0]  done_count,
+  input  logic [5:0]  done_count,
   input  logic [35:0] tag
 );
 
@@ -50,7 +50,7 @@ module acq_ahb #(
   localparam logic [1:0] NONSEQ = 2'b10;
   localparam logic [1:0] SEQ = 2'b11;
 
-  localparam int MIRROR_WIDTH = 43;
+  localparam int MIRROR_WIDTH = 45;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -66,13 +66,14 @@ module acq_ahb #(
   logic [31:0] job_freq;
   logic [31:0] job_ctrl;
   logic [31:0] job_word;
-  logic [3:0]  pushed_count;
+  logic [5:0]  pushed_count;
 
   logic        mirror_snap_valid;
   logic        mirror_capturing;
   logic        mirror_snap_seq;
-  logic [3:0]  mirror_done;
+  logic [5:0]  mirror_done;
   logic [35:0] mirror_tag;
+  logic        mirror_fresh;
 
   // address phase
   logic       accept;
@@ -161,7 +162,7 @@ module acq_ahb #(
   logic [31:0] status;
 
   assign status = {19'd0, mirror_snap_seq, job_count, 2'b00, job_full, sample_reset, acq_reset,
-                   mirror_capturing, mirror_snap_valid, pushed_count != mirror_done};
+                   mirror_capturing, mirror_snap_valid, !mirror_fresh || pushed_count != mirror_done};
 
   always_comb begin
     case (read_index)
@@ -177,16 +178,18 @@ module acq_ahb #(
 
   // status mirror, acq_clk side
   //
-  // After an hclk reset the jobs popped so far are still counted as done when
-  // they finish, so the done count is taken relative to the pops at that reset
-  // and BUSY stays high until they have left.
+  // Jobs taken before an hclk reset still finish and count as done, so the done
+  // count is mirrored relative to the jobs taken up to that reset and BUSY stays
+  // high until they have left. We count job_pop itself, because the sequencer
+  // starts the job at the edge that raises it even when the FIFO clear then
+  // suppresses the pop.
   logic                    request;
   logic                    acknowledge;
   logic                    acknowledge_synced;
   logic                    request_synced;
   logic [MIRROR_WIDTH-1:0] mirror_source;
-  logic [3:0]              popped_count;
-  logic [3:0]              done_base;
+  logic [5:0]              taken_count;
+  logic [5:0]              done_base;
 
   acq_sync #(
     .STAGES (3)
@@ -201,15 +204,15 @@ module acq_ahb #(
     if (!acq_rst_n) begin
       request <= 1'b0;
       mirror_source <= '0;
-      popped_count <= '0;
+      taken_count <= '0;
       done_base <= '0;
     end else begin
-      if (job_popped) begin
-        popped_count <= popped_count + 1'b1;
+      if (job_taken) begin
+        taken_count <= taken_count + 1'b1;
       end
       if (host_reset) begin
         request <= 1'b0;
-        done_base <= popped_count;
+        done_base <= taken_count;
       end else if (request == acknowledge_synced) begin
         request <= !request;
         mirror_source <= {snap_valid, capturing, snap_seq, done_count - done_base, tag};
@@ -218,6 +221,10 @@ module acq_ahb #(
   end
 
   // status mirror, hclk side
+  //
+  // Out of hresetn we cannot know yet whether the acq side still owes jobs, so
+  // BUSY reads 1 until the first mirror after the reset arrives. An acq reset
+  // leaves nothing owed.
   acq_sync #(
     .STAGES (3)
   ) request_sync (
@@ -230,12 +237,15 @@ module acq_ahb #(
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       acknowledge <= 1'b0;
+      mirror_fresh <= 1'b0;
       {mirror_snap_valid, mirror_capturing, mirror_snap_seq, mirror_done, mirror_tag} <= '0;
     end else if (acq_reset) begin
       acknowledge <= 1'b0;
+      mirror_fresh <= 1'b1;
       {mirror_snap_valid, mirror_capturing, mirror_snap_seq, mirror_done, mirror_tag} <= '0;
     end else if (request_synced != acknowledge) begin
       acknowledge <= request_synced;
+      mirror_fresh <= 1'b1;
       {mirror_snap_valid, mirror_capturing, mirror_snap_seq, mirror_done, mirror_tag} <= mirror_source;
     end
   end

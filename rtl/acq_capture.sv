@@ -31,10 +31,12 @@ module acq_capture (
 
   // The started toggle flips at the smp_clk edge that takes word 0's first raw
   // sample. The first acq_clk edge at or after it (A0) catches it in the first
-  // stage, the third stage shows it after A2, and the tag is loaded at A3 from the
-  // count set at A2, so we subtract 2. A first stage that misses A0 makes the tag
-  // one count late, which is the tolerance of the tag.
-  localparam logic [35:0] TAG_LATENCY = 36'd2;
+  // stage, the third stage shows it after A2, and the tag is loaded at A3. By then
+  // the count taken at A0 is two edges old, so we keep the last two counts and
+  // load the older one. Subtracting 2 from the current count instead would miss an
+  // st_valid load in between. A first stage that misses A0 gives the count taken
+  // at A1, which is the tolerance of the tag.
+  localparam int TAG_DELAY = 2;
 
   function automatic logic signed [5:0] raw_value(input logic [1:0] raw);
     case (raw)
@@ -136,6 +138,12 @@ module acq_capture (
   end
 
   // time tag
+  logic [TAG_DELAY-1:0][35:0] time_history;
+
+  always_ff @(posedge acq_clk) begin
+    time_history <= {time_history[TAG_DELAY-2:0], system_time};
+  end
+
   acq_sync #(
     .STAGES (3)
   ) started_sync (
@@ -153,7 +161,7 @@ module acq_capture (
       started_seen <= 1'b0;
     end else if (started_synced != started_seen) begin
       started_seen <= started_synced;
-      cap_tag <= system_time - TAG_LATENCY;
+      cap_tag <= time_history[TAG_DELAY-1];
     end
   end
 

@@ -42,7 +42,7 @@ module acq_search #(
   output logic                 snap_valid,
   output logic                 capturing,
   output logic                 snap_seq,
-  output logic [3:0]           done_count
+  output logic [5:0]           done_count
 );
 
   localparam int HALF = LANES / 2;

@@ -53,7 +53,7 @@ module acq_seq #(
   output logic                 snap_valid,
   output logic                 capturing,
   output logic                 snap_seq,
-  output logic [3:0]           done_count
+  output logic [5:0]           done_count
 );
 
   localparam logic [PASS_BITS-1:0] LAST_PASS = PASS_BITS'(128 / LANES - 1);
@@ -260,7 +260,7 @@ module acq_seq #(
     if (!rst_n) begin
       done_count <= '0;
     end else begin
-      done_count <= done_count + 4'(rpt_taken) + 4'(capture_end);
+      done_count <= done_count + 6'(rpt_taken) + 6'(capture_end);
     end
   end
 

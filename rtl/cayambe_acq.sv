@@ -80,7 +80,7 @@ module cayambe_acq #(
   logic        snap_valid;
   logic        capturing;
   logic        snap_seq;
-  logic [3:0]  done_count;
+  logic [5:0]  done_count;
   logic [35:0] cap_tag;
 
   acq_ahb #(
@@ -108,7 +108,7 @@ module cayambe_acq #(
     .job_full      (job_full),
     .job_count     (job_count),
     .job_seen      (job_seen),
-    .job_popped    (job_valid && job_pop),
+    .job_taken     (job_pop),
     .snap_valid    (snap_valid),
     .capturing     (capturing),
     .snap_seq      (snap_seq),
