@@ -149,8 +149,8 @@ decodes ``ahb_hsel``. Every register is 32 bits wide and lives in the hclk domai
    * - 0x00
      - ID
      - R
-     - 0xCA7A0120
-     - [31:16] 0xCA7A, [15:8] version 0x01, [7:0] lane count (0x20)
+     - 0xCA7A0110
+     - [31:16] 0xCA7A, [15:8] version 0x01, [7:0] lane count (0x10)
    * - 0x04
      - STATUS
      - R

@@ -37,11 +37,13 @@ Main numbers
    * - Doppler bins
      - 16, spaced 2.046 MHz / 2048 = 999.0 Hz, -8 to +7 around the frequency word
    * - lanes
-     - LANES = 32 hypotheses at a time, in two groups of 16 (LANES = 16 also builds)
+     - LANES = 16 hypotheses at a time, in two groups of 8 (see Size below; 32 also
+       builds)
    * - pass
      - LANES hypotheses over the snapshot, 1,024 cycles (1,023 words and one idle)
    * - satellite
-     - 128 / LANES passes, 4,096 cycles at 32 lanes plus the change-over, under 4,200
+     - 128 / LANES passes, 8,192 cycles at 16 lanes plus the change-over (4,096 and
+       under 4,200 when normalised to 32 lanes)
 
 Computation
 -----------
@@ -257,7 +259,7 @@ read issued in cycle *t* is seen in cycle *t* + 1.
    * - G0 to G3
      - energy writes, byte mask
      - energy reads, peak reads
-     - local hypothesis ``hl = 16 p + lane`` (0 to 63) and index *k*: word
+     - local hypothesis ``hl = (LANES/2) p + lane`` (0 to 63) and index *k*: word
        ``{hl[5:0], k[2:0]}``, bits [15:0] for k < 8 and [31:16] for k >= 8
 
 Unit interfaces

@@ -6,7 +6,7 @@
 // status is copied into hclk by a request and acknowledge toggle pair that runs
 // all the time.
 module acq_ahb #(
-  parameter int LANES = 32
+  parameter int LANES = 16
 ) (
   input  logic        hclk,
   input  logic        hresetn,

@@ -1,7 +1,7 @@
 // Back end of the search: FFT, energy accumulation into the grids, peak search
 // and the report port.
 module acq_backend #(
-  parameter int LANES = 32,
+  parameter int LANES = 16,
   localparam int PASS_BITS = $clog2(128 / LANES)
 ) (
   input  logic                 acq_clk,

@@ -7,7 +7,7 @@
 // chip 0 to the start of the search at the head of the job FIFO and loaded on the
 // job's first word.
 module acq_code #(
-  parameter int LANES = 32,
+  parameter int LANES = 16,
   parameter int DELAY = 3
 ) (
   input  logic             clk,

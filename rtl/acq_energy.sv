@@ -4,7 +4,7 @@
 // and write back through the byte mask. Path 0 goes to the group 0 macro of the
 // grid and path 1 to the group 1 macro, at the same address.
 module acq_energy #(
-  parameter int LANES = 32,
+  parameter int LANES = 16,
   localparam int PASS_BITS = $clog2(128 / LANES)
 ) (
   input  logic                 clk,

@@ -4,7 +4,7 @@
 // starts on a frame boundary and two spare frames after the last block push its
 // final bins out before the clock stops.
 module acq_fft #(
-  parameter int LANES = 32,
+  parameter int LANES = 16,
   localparam int PASS_BITS = $clog2(128 / LANES)
 ) (
   input  logic                 clk,

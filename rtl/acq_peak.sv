@@ -5,7 +5,7 @@
 // invalid job reports as soon as it reaches the head. A job keeps its grid until
 // its report is in the FIFO, so a full FIFO holds the next job on that grid back.
 module acq_peak #(
-  parameter int LANES = 32
+  parameter int LANES = 16
 ) (
   input  logic            clk,
   input  logic            rst_n,

@@ -1,6 +1,6 @@
 // Search front end: sequencer, snapshot, code, wipe-off, correlator and partial sums
 module acq_search #(
-  parameter int LANES = 32,
+  parameter int LANES = 16,
   parameter int PASS_BITS = $clog2(128 / LANES)
 ) (
   input  logic                 acq_clk,

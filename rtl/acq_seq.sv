@@ -6,7 +6,7 @@
 // descriptor and issues 128/LANES passes of 1,024 words, the last one the zero word.
 // A search on an invalid snapshot only sends its descriptor.
 module acq_seq #(
-  parameter int LANES = 32,
+  parameter int LANES = 16,
   parameter int PASS_BITS = $clog2(128 / LANES)
 ) (
   input  logic                 clk,

@@ -1,6 +1,6 @@
 // Cayambe-ACQ acquisition engine
 module cayambe_acq #(
-  parameter int LANES = 32
+  parameter int LANES = 16
 ) (
   input  logic        acq_clk,
   input  logic        acq_rst_n,
@@ -181,7 +181,7 @@ module cayambe_acq #(
   // search and back end
   logic        blk_valid;
   logic        blk_half;
-  logic [1:0]  blk_pass;
+  logic [$clog2(128/LANES)-1:0] blk_pass;
   logic [1:0]  blk_index;
   logic        blk_grid;
   logic        blk_last;
@@ -245,7 +245,9 @@ module cayambe_acq #(
     .done_count    (done_count)
   );
 
-  acq_backend backend (
+  acq_backend #(
+    .LANES (LANES)
+  ) backend (
     .acq_clk       (acq_clk),
     .acq_rst_n     (acq_rst_n),
     .scan_en       (scan_en),
