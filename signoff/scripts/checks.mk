@@ -1,0 +1,33 @@
+# Own sign-off checks for figures that signoff does not measure, included by the top Makefile
+OWN_CHECKS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+
+DB                ?= build/cayambe_acq/final.odb
+NETLIST           ?= build/cayambe_acq/final.v
+SYNTH_AREA_REPORT ?= build/cayambe_acq/synth_stat.txt
+SCAN_CHAINS       ?= build/cayambe_acq/scan_chains.txt
+HOLD_BUFFER_LIST  ?=
+SRAM_MODEL        ?= tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
+SCAN_SIMULATOR    ?= icarus
+CHECKS_WORK       ?= build/cayambe_acq/checks
+
+ODB_PYTHON = openroad -python -exit -no_splash -threads 4
+
+OWN_CHECKS = check-banned check-hold check-outline check-xcheck check-scan
+.PHONY: $(OWN_CHECKS)
+
+check-banned:
+	$(ODB_PYTHON) $(OWN_CHECKS_DIR)/check_banned_cells.py $(DB)
+
+check-hold:
+	$(ODB_PYTHON) $(OWN_CHECKS_DIR)/check_hold_buffers.py $(DB) $(if $(HOLD_BUFFER_LIST),--names $(HOLD_BUFFER_LIST))
+
+# die and core are fixed at the floorplan, so the final database serves as well
+check-outline:
+	$(ODB_PYTHON) $(OWN_CHECKS_DIR)/check_outline.py $(DB) --area-report $(SYNTH_AREA_REPORT)
+
+check-xcheck:
+	python3 $(OWN_CHECKS_DIR)/check_xcheck.py $(NETLIST) --sram-model $(SRAM_MODEL) --work $(CHECKS_WORK)/xcheck
+
+check-scan:
+	python3 $(OWN_CHECKS_DIR)/check_scan_shift.py $(NETLIST) $(SCAN_CHAINS) --simulator $(SCAN_SIMULATOR) \
+	    --sram-model $(SRAM_MODEL) --work $(CHECKS_WORK)/scan_shift
