@@ -28,6 +28,39 @@ name = "*"
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 20
 
+# budgets of the reset and scan ports, which the specification's port table leaves out
+[[timing.port]]
+name = "acq_rst_n"
+modes = ["func"]
+input_ns = [0.0, 5.1]
+
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 8.7]
+
+[[timing.port]]
+name = "smp_rst_n"
+modes = ["func"]
+input_ns = [0.0, 33.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 2.0]
+
+# in shift mode the tester holds every port to a quarter of the 40 ns period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
 [power]
 workload = "test=workload"
 

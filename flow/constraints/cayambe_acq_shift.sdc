@@ -42,7 +42,7 @@ set_output_delay {*}$outside -max 10.0 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 
 # functional ports, held by the tester during shift
-set functional_inputs [get_ports {ahb_* st_* rpt_ready fe_*}]
+set functional_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hmastlock ahb_hready ahb_hwdata* st_* rpt_ready fe_*}]
 set functional_outputs [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp rpt_valid rpt_data*}]
 set_input_delay {*}$outside -max 10.0 $functional_inputs
 set_input_delay {*}$outside -min 0.0 $functional_inputs

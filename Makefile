@@ -1,0 +1,102 @@
+# Cayambe-ACQ physical flow: make synth | floorplan | pdn | place | check | ci
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -ec
+.DELETE_ON_ERROR:
+.EXPORT_ALL_VARIABLES:
+
+include flow/settings.mk
+
+RTL_FILES ?= $(sort $(wildcard $(RTL_DIR)/*.sv))
+TMPDIR = /tmp
+LOGS = $(BUILD)/logs
+OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
+OPENROAD_PYTHON = openroad -python -no_splash -threads $(THREADS) -exit
+LOG_CHECK = python3 flow/check_log.py
+
+# run a stage script with its output in the stage's log, and show the end of it on failure
+define run
+	@echo "$(1) -> $(LOGS)/$(basename $(notdir $(2))).log"
+	@$(1) $(2) > $(LOGS)/$(basename $(notdir $(2))).log 2>&1 || { tail -25 $(LOGS)/$(basename $(notdir $(2))).log; exit 1; }
+endef
+
+.PHONY: all ci kit synth floorplan pdn place check clean FORCE
+all: place
+
+# continuous integration: the flow through placement, with its checks
+ci: place
+
+# A stage reruns only when its stamp changes. The stamp holds the hashes of the stage's input
+# files and the values of its settings, and is rewritten only when that content differs.
+define stamp
+	@mkdir -p $(dir $@) $(LOGS)
+	@{ sha256sum $(1); printf '%s\n' $(foreach name,$(2),'$(name)=$($(name))'); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+KIT_SETTINGS = SRAM_ANTENNA_GATE_AREA
+KIT_FILES = $(SRAM_LEF) $(SRAM_LIB)
+SYNTH_SETTINGS = DESIGN LANES SYNC_MODULES SYNTH_KEEP_MODULES SYNTH_CLOCK_PS SYNTH_LOAD_FF DONT_USE TIE_CELL PORT_DRIVER
+FLOORPLAN_SETTINGS = CORE_UTILISATION ASPECT DIE_MARGIN CORE_MIN_WIDTH MACRO_WEST_MARGIN MACRO_EAST_MARGIN_MIN \
+    MACRO_GAP_MIN BAND_SOUTH CHANNEL BAND_NORTH SRAM_ROUTE_GRID SRAM_TOP_OFFSET MACRO_HALO GAP_BLOCKAGE ROW_MIN_WIDTH \
+    TAP_CELL TAP_DISTANCE PIN_LAYER_HORIZONTAL_EDGE PIN_LAYER_VERTICAL_EDGE SIGNAL_LAYERS SCAN_CHAIN_CLOCKS
+PDN_SETTINGS = PNR_DONT_USE RAIL_LAYER STRAP_MET4_PITCH STRAP_MET4_WIDTH STRAP_MET5_PITCH STRAP_MET5_WIDTH
+PLACE_SETTINGS = PNR_DONT_USE PLACE_DENSITY PLACE_CONGESTION SIGNAL_LAYERS CLOCK_LAYERS SCAN_CHAIN_CLOCKS SYNC_MODULES
+VIEWS = $(TECH_LEF) $(SC_LEF) $(LIB_SLOW) $(KIT_FILES)
+
+# run-time copies of the SRAM views
+kit: $(KIT_FILES)
+$(KIT_BUILD)/kit.stamp: FORCE
+	$(call stamp,flow/kit.py $(SRAM_LEF_KIT) $(SRAM_LIB_KIT),$(KIT_SETTINGS))
+$(KIT_FILES) &: $(KIT_BUILD)/kit.stamp
+	python3 flow/kit.py $(SRAM_LEF_KIT) $(SRAM_LEF) $(SRAM_LIB_KIT) $(SRAM_LIB) $(SRAM_ANTENNA_GATE_AREA)
+
+# synthesis
+synth: $(BUILD)/synth.v
+$(BUILD)/synth.stamp: FORCE | $(KIT_FILES)
+	$(call stamp,flow/synth.tcl $(RTL_FILES) $(LIB_SLOW) $(SRAM_LIB),$(SYNTH_SETTINGS))
+$(BUILD)/synth.v: $(BUILD)/synth.stamp
+	yosys -q -l $(LOGS)/synth.log -c flow/synth.tcl > /dev/null
+	python3 flow/check_log.py synth $(LOGS)/synth.log
+
+# floorplan, macros, pins, taps and scan flops
+floorplan: $(BUILD)/floorplan.odb
+$(BUILD)/floorplan.stamp: FORCE | $(BUILD)/synth.v
+	$(call stamp,flow/floorplan.py flow/scan_replace.py flow/flow_settings.py $(PIN_ORDER) $(MACRO_PLAN) $(BUILD)/synth.v $(VIEWS),$(FLOORPLAN_SETTINGS))
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
+	$(call run,$(OPENROAD_PYTHON),flow/floorplan.py)
+	$(call run,$(OPENROAD_PYTHON),flow/scan_replace.py)
+
+# power grid
+pdn: $(BUILD)/pdn.odb
+$(BUILD)/pdn.stamp: FORCE | $(BUILD)/floorplan.odb
+	$(call stamp,flow/pdn.tcl flow/load.tcl $(BUILD)/floorplan.odb,$(PDN_SETTINGS))
+$(BUILD)/pdn.odb: $(BUILD)/pdn.stamp
+	$(call run,$(OPENROAD),flow/pdn.tcl)
+
+# global placement, scan stitching, repair and detailed placement
+$(BUILD)/place_global.stamp: FORCE | $(BUILD)/pdn.odb
+	$(call stamp,flow/place_global.tcl flow/load.tcl $(SDC_FUNC) $(BUILD)/pdn.odb,$(PLACE_SETTINGS))
+$(BUILD)/place_global.odb: $(BUILD)/place_global.stamp
+	$(call run,$(OPENROAD),flow/place_global.tcl)
+	$(LOG_CHECK) sta $(LOGS)/place_global.log
+$(BUILD)/place.stamp: FORCE | $(BUILD)/place_global.odb
+	$(call stamp,flow/scan_stitch.py flow/scan_domains.py flow/place.tcl flow/load.tcl flow/layout_image.py $(SDC_FUNC) $(BUILD)/place_global.odb,$(PLACE_SETTINGS))
+$(BUILD)/place.odb: $(BUILD)/place.stamp
+	$(call run,$(OPENROAD_PYTHON),flow/scan_stitch.py)
+	$(call run,$(OPENROAD),flow/place.tcl)
+	$(LOG_CHECK) sta $(LOGS)/place.log
+	$(PYTHON_EXE) flow/layout_image.py $(BUILD)/place.def $(BUILD)/place.png
+
+# The floorplan check keeps its own stamp, so a failing check leaves the database to look at.
+place: $(BUILD)/place.checked
+$(BUILD)/check.stamp: FORCE | $(BUILD)/place.odb
+	$(call stamp,flow/check_floorplan.py flow/scan_domains.py flow/flow_settings.py flow/settings.mk $(PIN_ORDER) $(MACRO_PLAN) $(BUILD)/place.odb,)
+$(BUILD)/place.checked: $(BUILD)/check.stamp
+	$(OPENROAD_PYTHON) flow/check_floorplan.py $(BUILD)/place.odb 2>&1 | tee $(LOGS)/check_floorplan.log
+	touch $@
+
+check:
+	$(OPENROAD_PYTHON) flow/check_floorplan.py $(BUILD)/place.odb
+
+clean:
+	rm -rf $(BUILD)

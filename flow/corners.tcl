@@ -1,0 +1,104 @@
+# Two-corner loading, cell restrictions and reports shared by the stages after placement
+source flow/load.tcl
+
+proc load_corners {odb} {
+    read_lef $::env(TECH_LEF)
+    read_lef $::env(SC_LEF)
+    read_lef $::env(SRAM_LEF)
+
+    # The SRAM has only a typical view, so both corners read it and the SDC derates it.
+    define_corners ss ff
+    foreach {corner lib} [list ss $::env(LIB_SLOW) ff $::env(LIB_FAST)] {
+        read_liberty -corner $corner $lib
+        read_liberty -corner $corner $::env(SRAM_LIB)
+    }
+    read_db $odb
+    read_sdc $::env(SDC_FUNC)
+    default_dont_use
+
+    # estimated wires from the technology LEF, as in placement
+    set_wire_rc -signal -layer met2
+    set_wire_rc -clock -layer met4
+    set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+    set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+}
+
+proc default_dont_use {} {
+    set_dont_use $::env(PNR_DONT_USE)
+    set_dont_use $::env(BANNED_CELLS)
+}
+
+# The tree is built with the SRAM clock pins taken off, and they are put back afterwards.
+proc sram_clock_pins {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $::env(SRAM)} continue
+        foreach name {clk0 clk1} { lappend pins [$inst findITerm $name] }
+    }
+    return $pins
+}
+
+# The read data of SRAM port N is captured by the wrapper's portN_read_data registers.
+proc capture_registers {iterm} {
+    set inst [$iterm getInst]
+    set wrapper [string range [$inst getName] 0 end-[string length ".macro"]]
+    set port [string index [[$iterm getMTerm] getName] end]
+    set found {}
+    foreach register [get_cells -quiet "${wrapper}.port${port}_read_data*"] {
+        set clock_pin [get_pins -quiet -of_objects $register -filter "is_clock"]
+        if {[llength $clock_pin]} { lappend found [lindex $clock_pin 0] }
+    }
+    return $found
+}
+
+# hold repair with delay cells and plain buffers only
+proc repair_hold {margin} {
+    set_dont_use $::env(HOLD_EXCLUDED_CELLS)
+    unset_dont_use $::env(HOLD_CELLS)
+    set_dont_use $::env(BANNED_CELLS)
+    repair_timing -hold -hold_margin $margin -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+    unset_dont_use $::env(HOLD_EXCLUDED_CELLS)
+    default_dont_use
+}
+
+proc cell_count {pattern} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp $pattern [[$inst getMaster] getName]]} { incr count }
+    }
+    return $count
+}
+
+# slack at both corners, hold buffers and banned cells, to the log and a report
+proc report_stage {stage} {
+    set reports $::build/reports
+    file mkdir $reports
+    set hold_count 0
+    set hold_area 0.0
+    set block [ord::get_db_block]
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    foreach inst [$block getInsts] {
+        if {![regexp {^hold\d+$} [$inst getName]]} continue
+        set master [$inst getMaster]
+        incr hold_count
+        set hold_area [expr {$hold_area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+    }
+    sta::with_output_to_variable summary {
+        foreach corner {ss ff} {
+            set scene [get_scenes $corner]
+            puts "$corner setup WNS [format %.3f [sta::worst_slack_scenes $scene max]]\
+                TNS [format %.3f [sta::total_negative_slack_scenes $scene max]]"
+            puts "$corner hold WNS [format %.3f [sta::worst_slack_scenes $scene min]]\
+                TNS [format %.3f [sta::total_negative_slack_scenes $scene min]]"
+        }
+        puts "hold buffers $hold_count, [format %.1f $hold_area] um2"
+        puts "banned cells [cell_count $::env(BANNED_PATTERN)]"
+        report_design_area
+    }
+    puts $summary
+    set file [open $reports/${stage}_timing.rpt w]
+    puts $file $summary
+    close $file
+    report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports/${stage}_paths.rpt
+    report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports/${stage}_hold_paths.rpt
+}
