@@ -22,8 +22,9 @@ flow run that shows it. Bench runs are named by their plusargs.
        each group (hypotheses 32p + 15 and 32p + 31) loses block 3, point 14.
      - A pass is 1,024 cycles with one zero word after word 1,022, so every sum dumps
        on the same 16-cycle cadence.
-     - ``test=edges``: true phases on hypotheses 15 and 31 of a pass, reports equal to
-       the model's. ``test=workload``: satellite_cycles at most 4,200.
+     - ``test=edges``: true phases on the last lane of each group (hypotheses 16p + 7
+       and 16p + 15 at 16 lanes), reports equal to the model's. ``test=workload``:
+       satellite_cycles at most 4,200 normalised to 32 lanes.
    * - DR-2
      - medium
      - A single scan drops a cell from the second-peak race once a later cell becomes

@@ -178,7 +178,8 @@ decodes ``ahb_hsel``. Every register is 32 bits wide and lives in the hclk domai
      - [3:0] time tag bits [35:32], other bits 0
 
 STATUS bits, all read-only. Fields marked *mirrored* come from the acq domain and
-are at most 40 hclk cycles old.
+are at most 40 hclk cycles old. All mirrored fields of one read are one copy, taken
+in one acq_clk cycle.
 
 .. list-table::
    :header-rows: 1

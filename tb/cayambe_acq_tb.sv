@@ -246,6 +246,9 @@ module cayambe_acq_tb;
   logic [63:0] reps_sat  [0:16383];
   int case_searches [0:2];
 
+  // purposes of the edges case met at each capture offset, after the mask of all of them
+  logic [31:0] edge_purposes [0:64];
+
   function automatic string case_name(int c);
     case (c)
       0: return "workload";
@@ -349,6 +352,14 @@ module cayambe_acq_tb;
       if (rep_word(c, i) === FILL)
         fail($sformatf("%s/reports.hex is short", dir));
     case_searches[c] = searches;
+
+    if (c == 1) begin
+      for (int i = 0; i <= offsets; i++)
+        edge_purposes[i] = FILL[31:0];
+      $readmemh({dir, "/offsets.hex"}, edge_purposes);
+      if (edge_purposes[0] === FILL[31:0] || edge_purposes[0] == 0 || edge_purposes[offsets] === FILL[31:0])
+        fail($sformatf("%s/offsets.hex is short or missing", dir));
+    end
   endtask
 
   // system time as the design must count it
@@ -1010,6 +1021,65 @@ module cayambe_acq_tb;
     cap_busy = 1'b1;
   endtask
 
+  // clock phases and offset of the calibration capture
+  real cal_addr_edge = 0.0;
+  real cal_stream_edge = 0.0;
+  int cal_offset = 0;
+  int align_cycles = 0;
+  int align_offset = 0;
+
+  function automatic real wrap_time(real t, real period);
+    return t - period * $floor(t / period);
+  endfunction
+
+  // A capture job whose address phase meets the three clocks as the calibration
+  // capture's did, so that its first sample follows the job write by the same
+  // number of smp_clk edges. That edge lies align_cycles (mod 64) after the
+  // calibration capture's first sample, and the stream starts so that the capture
+  // lands on offset align_offset. The 36-bit count wraps about when it starts.
+  task automatic capture_aligned_body(int c, output int s);
+    logic [63:0] w;
+    real skew_smp;
+    real skew_acq;
+    real acq_ref;
+    real first;
+    real slot;
+    real candidate;
+    real miss;
+    w = job_word(c, 1);
+    reg_write(A_JOB_FREQ, w[63:32]);
+    acq_ref = systime_edge;
+    skew_smp = cal_stream_edge - cal_addr_edge;
+    skew_acq = wrap_time(cal_addr_edge - acq_ref, acq_period);
+    slot = -1.0;
+    first = 0.0;
+    for (int k = 1; k < 4096 && slot < 0.0; k++) begin
+      first = cal_stream_edge + real'(64 * k + align_cycles) * smp_period;
+      if (first - skew_smp < $realtime + 80.0 * hclk_period)
+        continue;
+      candidate = hclk_last + hclk_period * $floor((first - skew_smp - hclk_last) / hclk_period + 0.5);
+      miss = first - candidate - skew_smp;
+      if (miss <= -1.0 || miss >= 1.0)
+        continue;
+      miss = wrap_time(candidate - acq_ref - skew_acq + 0.5 * acq_period, acq_period) - 0.5 * acq_period;
+      if (miss > -1.0 && miss < 1.0)
+        slot = candidate;
+    end
+    if (slot < 0.0)
+      fail("bench: no hclk edge meets the clock phases of the calibration capture");
+    s = new_snapshot(c);
+    stream_arm(c, first + real'(cal_offset - align_offset) * smp_period);
+    wait_until(slot - 40.0 * acq_period);
+    load_systime(36'hF_FFFF_FFFF - 36'(60 + below(60)));
+    wait_until(slot - hclk_period + 1.0);
+    job_ctrl_write_now(w[31:0]);
+    if (job_error)
+      fail("capture job got ERROR");
+    if (xfer_addr_edge - slot > 0.01 || slot - xfer_addr_edge > 0.01)
+      fail("bench: the aligned capture missed its hclk edge");
+    cap_busy = 1'b1;
+  endtask
+
   task automatic resolve_tag(int s);
     logic [31:0] low;
     logic [31:0] high;
@@ -1050,6 +1120,60 @@ module cayambe_acq_tb;
     check_reports();
   endtask
 
+  // Near the end of a capture STATUS is read in every hclk cycle. SNAP_VALID,
+  // CAPTURING and SNAP_SEQ change in the same acq_clk cycle, so a mirror that shows
+  // some of them changed and not the others is wrong even if each field alone is
+  // recent enough.
+  task automatic status_watch(bit seq_before, real window_close, real limit);
+    logic [31:0] st;
+    real addr_edge;
+    bit running;
+    bit ended;
+    running = 1'b0;
+    ended = 1'b0;
+    master_busy = 1'b1;
+    @(posedge hclk);
+    #1;
+    ahb_hsel = 1'b1;
+    ahb_haddr = A_STATUS;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'b010;
+    @(posedge hclk);
+    addr_edge = $realtime;
+    #1;
+    forever begin
+      @(hclk_pre);
+      st = ahb_hrdata;
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || ^st === 1'bx)
+        fail($sformatf("STATUS read back to back: hreadyout %b hresp %b data %h", ahb_hreadyout, ahb_hresp, st));
+      if (ended)
+        break;
+      check_status(st, addr_edge);
+      if (!st[S_VALID])
+        running = 1'b1;
+      if (st[S_VALID] && st[S_CAPTURING])
+        fail($sformatf("STATUS %08h shows SNAP_VALID and CAPTURING together", st));
+      if (st[S_VALID] && running && st[S_SEQ] == seq_before)
+        fail($sformatf("STATUS %08h: SNAP_VALID is back but SNAP_SEQ has not toggled", st));
+      if (st[S_VALID] && st[S_SEQ] != seq_before) begin
+        if (addr_edge < window_close)
+          fail("SNAP_VALID rose before the capture could have taken all samples");
+        ended = 1'b1;
+      end
+      if ($realtime > limit)
+        fail("capture did not complete");
+      @(posedge hclk);
+      addr_edge = $realtime;
+      #1;
+      if (ended)
+        ahb_idle();
+    end
+    @(posedge hclk);
+    #1;
+    master_busy = 1'b0;
+  endtask
+
   // poll until the capture completes, checking the mirrored flags on the way
   task automatic capture_wait_body(int s);
     logic [31:0] st;
@@ -1082,6 +1206,10 @@ module cayambe_acq_tb;
       end
       if ($realtime > limit)
         fail("capture did not complete");
+      if ($realtime > window_close - 60.0 * hclk_period) begin
+        status_watch(seq_before, window_close, limit);
+        break;
+      end
     end
     seq_now = !seq_now;
     snap_seq[s] = seq_now;
@@ -1349,6 +1477,12 @@ module cayambe_acq_tb;
     command(8);
   endtask
 
+  task automatic capture_aligned(int c, output int s);
+    ci[0] = c;
+    command(12);
+    s = ci[1];
+  endtask
+
   task automatic reg_expect(logic [31:0] addr, logic [31:0] value, string what);
     cd[0] = 64'(addr);
     cd[1] = 64'(value);
@@ -1382,6 +1516,7 @@ module cayambe_acq_tb;
         9: reg_expect_body(cd[0][31:0], cd[1][31:0], cs);
         10: job_write_body(cd[0][31:0], cd[1][31:0]);
         11: wait_reports_body(ci[0]);
+        12: capture_aligned_body(ci[0], ci[1]);
         default: fail("bench: unknown command");
       endcase
       cmd_pending = 1'b0;
@@ -1510,17 +1645,46 @@ module cayambe_acq_tb;
   endtask
 
   task automatic test_edges();
+    int calibration;
     int s;
+    logic [31:0] need;
+    logic [31:0] met;
     start_bench(FAST_SMP_NS);
     load_case(1);
     ready_mode = 2;
     ready_pct = 80;
 
-    // the 36-bit count wraps about when the capture starts
-    load_systime(36'hF_FFFF_FFFF - 36'(60 + below(60)));
-    capture_begin(1, s);
+    // calibration capture
+    capture_begin(1, calibration);
+    cal_addr_edge = xfer_addr_edge;
+    capture_wait(calibration);
+    cal_stream_edge = stream_t0;
+    cal_offset = -1;
+    for (int o = offsets - 1; o >= 0; o--)
+      if (snap_cand[calibration][o])
+        cal_offset = o;
+
+    // Offset 3 is where the case meets every purpose with the most margin. The
+    // first sample comes 64n + 3 smp_clk cycles after the calibration capture's, so
+    // an integrator that kept counting after that capture would hand over a word in
+    // the cycles in which this one starts.
+    align_cycles = 3;
+    align_offset = 3;
+    capture_aligned(1, s);
     searches_with_capture(1, s, case_searches[1], -1);
     wait_idle();
+
+    // every offset still consistent with the tag and the reports must meet all purposes
+    need = edge_purposes[0];
+    for (int o = 0; o < offsets; o++) begin
+      if (!snap_cand[s][o])
+        continue;
+      met = edge_purposes[1 + o];
+      note($sformatf("edges capture landed on offset %0d, purposes %02h of %02h", o, met & need, need));
+      if ((met & need) != need)
+        fail($sformatf("edges capture landed on offset %0d, where it misses purposes %02h (tests/cases/edges/offsets.hex)",
+                       o, need & ~met));
+    end
   endtask
 
   task automatic test_saturate();
