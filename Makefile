@@ -23,7 +23,6 @@ endef
 all: place
 
 # continuous integration: the flow through placement, with its checks
-ci: place
 
 # A stage reruns only when its stamp changes. The stamp holds the hashes of the stage's input
 # files and the values of its settings, and is rewritten only when that content differs.
@@ -100,3 +99,20 @@ check:
 
 clean:
 	rm -rf $(BUILD)
+
+# continuous integration: model, bench with coverage and mutants, flow through placement,
+# and the early sign-off run on the placed database
+SIGNOFF = signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES)
+SIGNOFF_CORES = 8
+
+ci: model function place early
+
+model:
+	python3 tests/test_model.py
+	python3 model/make_cases.py --check
+
+function:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+early: place
+	$(SIGNOFF) --early $(BUILD)/place.odb --out build/signoff/early

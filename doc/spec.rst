@@ -294,3 +294,140 @@ time: 8 in the job FIFO, a capture in the sequencer, and 4 descriptors and 4
 reports in the peak unit. Fewer than 8 job writes complete while the mirror is up
 to 40 hclk cycles old, so the 6-bit counts of the host interface never drift 64
 apart.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - uncertainty setup / hold
+   * - acq_clk
+     - ``acq_clk``
+     - 12.715 ns
+     - 0.38 / 0.05 ns
+   * - hclk
+     - ``hclk``
+     - 19.230 ns
+     - 0.6 / 0.05 ns
+   * - smp_clk
+     - ``smp_clk``
+     - 61.094 ns
+     - 1.5 / 0.05 ns
+   * - scan_clk (mode shift)
+     - all three clock ports
+     - 40 ns
+     - 1.5 / 0.05 ns
+
+The three functional clocks are asynchronous to each other. Every crossing goes
+through ``acq_sync`` (status toggles, the mirror handshake), ``acq_async_fifo`` (job
+FIFO, sample FIFO, Gray pointers through three stages) or ``acq_reset_sync``
+(another domain's reset as a two-stage synchronous clear). FIFO words and the
+mirrored status are held stable while the synchronised pointer or toggle that
+qualifies them crosses. The interface document gives what each reset does and its
+minimum length.
+
+Clock gates (``acq_clock_gate``, the kit's ``sdlclkp``) sit on every register bank
+with a natural idle time: the lane clusters, the dump shifters, the wipe-off and
+code registers, the FFT paths, the energy pipeline, the peak unit and its report
+slots, and the snapshot port. ``scan_en`` drives each gate's test enable.
+
+In mode ``func`` ``test_mode`` and ``scan_en`` are 0. In mode ``shift`` both are 1,
+the resets are held high, and the tester's 25 MHz clock drives all three clock
+ports. ``test_mode`` forces every reset flag from another domain to "not in reset",
+so the synchroniser chains shift like other flops. Full scan uses eight chains,
+``scan_in[k]`` to ``scan_out[k]``: chains 0 to 5 hold the acq_clk flops, chain 6 the
+hclk flops and chain 7 the smp_clk flops. Each chain stays inside one clock domain
+and is stitched by location after placement, and no chain ends on a synchroniser's
+first stage.
+
+Size
+----
+
+The first synthesis of the full RTL counted the cells at both lane counts, with the
+flow's delay-driven mapping (run record: first synthesis):
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - synthesised cells
+     - standard-cell area
+   * - 32
+     - 59,391
+     - 0.42 mm2
+   * - 16
+     - 47,807
+     - 0.345 mm2
+
+Both lie above the planned 38,000 placed instances, and 16 lanes come nearest, so
+LANES is 16. A satellite then takes 8 passes of 1,024 cycles, 8,193 cycles back to
+back, which is 4,097 cycles normalised to 32 lanes, within the 4,200 target. The FFT
+paths (two 18 x 13 complex twiddle products at full width) and the energy unit
+(four 21-bit squares) take most of the excess over the plan's budget. ABC's area
+mapping gives 35,500 cells at 16 lanes, but its ripple adders miss the clock by 2.4
+to 3.7 ns at placement (run record: synthesis mapping), so the flow keeps the
+delay-driven mapping.
+
+Floorplan
+---------
+
+The outline follows from a starting utilisation of 46%, defined as the synthesised
+standard-cell area plus the macro area over the core area. With 344,693 um2 of cells
+and 2,276,308 um2 of macros (eight of 683.1 x 416.54 um) the core needs 5.70 mm2,
+which at 3:2 with the long edge north gives a core of 2,923.30 x 1,950.24 um after
+snapping to rows and sites, and a die of 2,934.34 x 1,961.12 um.
+
+The macros stand in two rows of four, columns west to east in data-flow order, and
+every macro turns its read face (port 1 data, or port 0 data for the snapshot banks)
+toward the channel between the rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - upper row
+     - lower row
+     - logic in the channel
+   * - c0
+     - S0, MY
+     - S1, R180
+     - capture, wipe-off, code
+   * - c1
+     - P0, MX
+     - P1, R0
+     - lane groups 0 (upper) and 1 (lower)
+   * - c2
+     - G0, MX
+     - G1, R0
+     - FFT, energy
+   * - c3
+     - G2, MX
+     - G3, R0
+     - energy, peak search
+
+Across the core a row needs 10 um west of the snapshot macros (their unused port-1
+face carries only tie-offs), 2,732.4 um of macros, at least 40 um in each of the
+three gaps and 20 um at the east edge, so at least 2,890 um. The 2,923.3 um core
+leaves 180.9 um beside the macros, which gives three gaps of 53.34 um and an east
+margin of 20.88 um. Each gap carries about 56 routes (one macro's far-face write data
+and port-0 control, the other's port-1 control), which take 26 um of met2 at its
+0.46 um pitch, so the gaps have margin for met4 straps and buffers.
+
+From south to north the core holds a band of 82.52 um for the scan pins and the write
+routes to the lower row's far faces, the lower row (416.54 um), the channel (701.26
+um), the upper row, and a north band of 333.38 um with the AHB interface, sequencer,
+system time and report FIFO under their pins. Each macro's top edge lies 0.8 um above
+a multiple of 6.9 um, which suits the router's tracks over the macro pins, and the
+gaps carry soft placement blockages at their mouths.
+
+The north edge holds, west to east, the system-time group, ``acq_clk`` and
+``acq_rst_n``, the AHB group with ``hclk`` and ``hresetn``, and the report group, in
+the order of ``flow/pin_order.txt``. The sample port sits on the west edge and the
+scan port on the south edge. Signals route on li1 and met1 to met4. The power grid
+has met1 rails, met4 straps at 27.14 um and met5 straps at 27.2 um, with met5 over
+the macros joined to their met4 supply strips, and the block's supply pins are the
+met5 straps.

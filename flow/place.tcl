@@ -43,6 +43,12 @@ puts $file $summary
 close $file
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > $reports/place_paths.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/place_hold_paths.rpt
+
+# the half-cycle SRAM reads and the lane broadcast, each with its own margin
+report_checks -path_delay max -through [get_pins *macro/dout*] -group_path_count 8 -endpoint_path_count 1 \
+    -digits 3 > $reports/place_sram_reads.rpt
+report_checks -path_delay max -to [get_cells search.group*.cluster*] -group_path_count 8 -endpoint_path_count 1 \
+    -digits 3 > $reports/place_broadcast.rpt
 report_design_area
 
 # congestion estimate from a global route that is not kept
