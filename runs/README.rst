@@ -1,0 +1,60 @@
+Cayambe-ACQ runs
+================
+
+One row for each run of the flow that decided something. Figures are at the slow
+corner (ss_100C_1v60) in mode func unless the row says otherwise. Each deciding run
+has a short record beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - std-cell area (um2)
+     - record
+   * - first synthesis
+     - a83135d
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 421,343 / 345,000 (32 / 16 lanes)
+     - 01_first_synthesis.rst
+   * - area mapping
+     - 26a694f
+     - detailed placement
+     - -3.72
+     - -157.9
+     -
+     -
+     -
+     - 331,000
+     - 02_synthesis_mapping.rst
+   * - area mapping, Han-Carlson
+     - 26a694f
+     - detailed placement
+     - -2.40
+     - -87.7
+     -
+     -
+     -
+     - 331,000
+     - 02_synthesis_mapping.rst
+   * - placement, 16 lanes
+     - 19d5b35
+     - detailed placement
+     - +0.47
+     - 0
+     - -0.23 (ideal clocks, before repair)
+     - 0 (estimate)
+     -
+     - 341,001
+     - 03_placement.rst
