@@ -19,7 +19,7 @@ define run
 	@$(1) $(2) > $(LOGS)/$(basename $(notdir $(2))).log 2>&1 || { tail -25 $(LOGS)/$(basename $(notdir $(2))).log; exit 1; }
 endef
 
-.PHONY: all ci kit synth floorplan pdn place check clean FORCE
+.PHONY: all ci model function early kit synth floorplan pdn place check clean FORCE
 all: place
 
 # continuous integration: the flow through placement, with its checks
