@@ -68,6 +68,46 @@ names = ["ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ah
          "ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]"]
 reason = "the fabric decodes the upper address bits into hsel; bursts, protection and locking change nothing here, and htrans[1] alone tells an active transfer from IDLE or BUSY"
 
+# clock-domain crossings, all through the wrappers
+[[crossing]]
+scheme = "synchroniser"
+from = ["capture.request_reg", "capture.started_reg", "host.request_reg", "host.acknowledge_reg",
+        "capture.sample_fifo.read_gray[*]_reg", "capture.sample_fifo.write_gray[*]_reg",
+        "job_fifo.read_gray[*]_reg", "job_fifo.write_gray[*]_reg", "job_fifo.seen.seen_gray[*]_reg"]
+reason = "toggles of the capture start and the status mirror, and Gray pointers of the sample and job FIFOs, each through three stages"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["acq_rst_n"]
+to = ["acq_reset_host_sync.stage[*]_reg", "capture.engine_reset_sync.stage[*]_reg"]
+reason = "the acq reset enters hclk and smp_clk only as a synchronised clear"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["hresetn"]
+to = ["host_reset_acq_sync.stage[*]_reg"]
+reason = "the AHB reset enters acq_clk only as a synchronised clear"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["smp_rst_n"]
+to = ["capture.sample_reset_sync.stage[*]_reg", "sample_reset_host_sync.stage[*]_reg"]
+reason = "the sample reset enters acq_clk and hclk only as a synchronised clear"
+
+[[crossing]]
+scheme = "qualified"
+from = ["host.mirror_source[*]_reg", "capture.sample_fifo.storage[*][*]_reg", "job_fifo.storage[*][*]_reg"]
+reason = "status copy and FIFO words, held while the synchronised toggle or write pointer that enables their capture crosses"
+
+[[crossing]]
+scheme = "static"
+from = ["capture.threshold[*]_reg"]
+to = ["capture.word[*]_reg"]
+reason = "the requantiser threshold is latched with the capture's start toggle and stays fixed until the capture ends, so the sample domain reads it only while it is stable"
+
 [power]
 workload = "test=workload"
 
