@@ -19,7 +19,7 @@ define run
 	@$(1) $(2) > $(LOGS)/$(basename $(notdir $(2))).log 2>&1 || { tail -25 $(LOGS)/$(basename $(notdir $(2))).log; exit 1; }
 endef
 
-.PHONY: all ci model function early kit synth floorplan pdn place check clean FORCE
+.PHONY: all ci model function early signoff kit synth floorplan pdn place check clean FORCE
 all: place
 
 # continuous integration: the flow through placement, with its checks
@@ -116,3 +116,14 @@ function:
 
 early: place
 	$(SIGNOFF) --early $(BUILD)/place.odb --out build/signoff/early
+
+include flow/backend.mk
+include signoff/scripts/checks.mk
+
+# whole sign-off: every stage to GDS, the signoff command, then the project's own checks;
+# every part runs, and the target fails if any of them failed
+signoff: gds
+	status=0; \
+	$(SIGNOFF) --out build/signoff/$(DESIGN) || status=1; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
+	exit $$status

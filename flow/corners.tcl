@@ -16,10 +16,15 @@ proc load_corners {odb} {
     read_sdc $::env(SDC_FUNC)
     default_dont_use
 
-    # estimated wires from the technology LEF, as in placement
-    set_wire_rc -signal -layer met2
-    set_wire_rc -clock -layer met4
-    set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+    # Signals are routed on met1 and up, because li1 (12.8 ohm a square) made a 30 um wire cost
+    # a nanosecond, and the SRAM LEF leaves li1 free over the macro, where the SRAM layout has
+    # its own.
+    source flow/layer_rc.tcl
+    foreach corner {ss ff} {
+        set_wire_rc -signal -layer met2 -corner $corner
+        set_wire_rc -clock -layer met4 -corner $corner
+    }
+    set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
     set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 }
 
@@ -61,10 +66,13 @@ proc repair_hold {margin} {
     default_dont_use
 }
 
-proc cell_count {pattern} {
+proc cell_count {patterns} {
     set count 0
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[regexp $pattern [[$inst getMaster] getName]]} { incr count }
+        set master [[$inst getMaster] getName]
+        foreach pattern $patterns {
+            if {[string match $pattern $master]} { incr count; break }
+        }
     }
     return $count
 }
@@ -83,18 +91,19 @@ proc report_stage {stage} {
         incr hold_count
         set hold_area [expr {$hold_area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
     }
-    sta::with_output_to_variable summary {
-        foreach corner {ss ff} {
+    set lines {}
+    foreach corner {ss ff} {
+        foreach {check side} {setup max hold min} {
             set scene [get_scenes $corner]
-            puts "$corner setup WNS [format %.3f [sta::worst_slack_scenes $scene max]]\
-                TNS [format %.3f [sta::total_negative_slack_scenes $scene max]]"
-            puts "$corner hold WNS [format %.3f [sta::worst_slack_scenes $scene min]]\
-                TNS [format %.3f [sta::total_negative_slack_scenes $scene min]]"
+            lappend lines [format "%s %s WNS %.3f TNS %.3f" $corner $check \
+                [expr {[sta::worst_slack_scene $scene $side] * 1e9}] \
+                [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e9}]]
         }
-        puts "hold buffers $hold_count, [format %.1f $hold_area] um2"
-        puts "banned cells [cell_count $::env(BANNED_PATTERN)]"
-        report_design_area
     }
+    lappend lines [format "hold buffers %d, %.1f um2" $hold_count $hold_area]
+    lappend lines "banned cells [cell_count $::env(BANNED_CELLS)]"
+    sta::with_output_to_variable area { report_design_area }
+    set summary "[join $lines \n]\n$area"
     puts $summary
     set file [open $reports/${stage}_timing.rpt w]
     puts $file $summary

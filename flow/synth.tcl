@@ -61,7 +61,7 @@ setattr -mod -unset keep_hierarchy
 flatten
 opt_clean -purge
 setundef -zero
-splitnets -ports
+splitnets
 hilomap -hicell $::env(TIE_CELL) HI -locell $::env(TIE_CELL) LO
 insbuf -buf sky130_fd_sc_hd__buf_2 A X
 opt_clean -purge

@@ -1,0 +1,77 @@
+# Cayambe-ACQ stages after placement: make cts | route | finish | gds
+
+# kit views and cell restrictions
+LIB_FAST = $(SC_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+SC_GDS = $(SC_DIR)/gds/sky130_fd_sc_hd.gds
+SRAM_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+KLAYOUT_TECH = $(PDK_ROOT)/sky130A/libs.tech/klayout/tech
+RC_RULES_SLOW = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+RC_RULES_FAST = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+BANNED_CELLS = $(addprefix sky130_fd_sc_hd__,a2111* o2111* dlymetal6s* clkbuf_1 clkinv_1)
+BACKEND_THREADS = 8
+ROUTE_SIGNAL_LAYERS = met1-met4
+
+# cts
+SRAM_PIN_EDGE_ROWS = 2
+CTS_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
+CTS_BUFFERS = $(addprefix sky130_fd_sc_hd__,clkbuf_4 clkbuf_8 clkbuf_16)
+SETUP_MARGIN = 0.1
+HOLD_MARGIN = 0.08
+HOLD_CELLS = $(addprefix sky130_fd_sc_hd__,dlygate4sd1_1 dlygate4sd2_1 dlygate4sd3_1)
+HOLD_EXCLUDED_CELLS = $(addprefix sky130_fd_sc_hd__,clkbuf_* clkdlybuf4s* bufbuf_*)
+HOLD_BUFFER_PERCENT = 10
+
+# route
+ROUTE_LAYER_ADJUSTMENT = met1 0.45 met2 0.35 met3 0.1 met4 0.1
+DIODE_CELL = sky130_fd_sc_hd__diode_2
+ANTENNA_ITERATIONS = 5
+ANTENNA_RATIO_MARGIN = 30
+DECAP_CELLS = $(addprefix sky130_fd_sc_hd__,decap_12 decap_8 decap_6 decap_4 decap_3)
+FILL_CELLS = $(addprefix sky130_fd_sc_hd__,fill_2 fill_1)
+
+# finish
+SDC_SHIFT = flow/constraints/$(DESIGN)_shift.sdc
+
+CTS_SETTINGS = PNR_DONT_USE BANNED_CELLS ROUTE_SIGNAL_LAYERS CLOCK_LAYERS TIE_CELL TAP_CELL MACRO_HALO SRAM_PIN_EDGE_ROWS \
+    CTS_ROOT_BUFFER CTS_BUFFERS \
+    SETUP_MARGIN HOLD_MARGIN HOLD_CELLS HOLD_EXCLUDED_CELLS HOLD_BUFFER_PERCENT
+ROUTE_SETTINGS = $(CTS_SETTINGS) ROUTE_LAYER_ADJUSTMENT DIODE_CELL ANTENNA_ITERATIONS ANTENNA_RATIO_MARGIN DECAP_CELLS FILL_CELLS
+FINISH_SETTINGS = $(ROUTE_SETTINGS)
+BACKEND_FILES = flow/corners.tcl flow/layer_rc.tcl flow/load.tcl $(SDC_FUNC) $(LIB_FAST)
+OPENROAD_BACKEND = openroad -no_init -no_splash -threads $(BACKEND_THREADS) -exit
+
+.PHONY: cts route finish gds
+
+# clock trees and repair
+cts: $(BUILD)/cts.odb
+$(BUILD)/cts.stamp: FORCE | $(BUILD)/place.checked
+	$(call stamp,flow/cts.tcl $(BACKEND_FILES) $(BUILD)/place.odb,$(CTS_SETTINGS))
+$(BUILD)/cts.odb: $(BUILD)/cts.stamp
+	$(call run,$(OPENROAD_BACKEND),flow/cts.tcl)
+	$(LOG_CHECK) sta $(LOGS)/cts.log
+
+# global route, antennas, decap and filler, detailed route
+route: $(BUILD)/route.odb
+$(BUILD)/route.stamp: FORCE | $(BUILD)/cts.odb
+	$(call stamp,flow/route.tcl $(BACKEND_FILES) $(BUILD)/cts.odb,$(ROUTE_SETTINGS))
+$(BUILD)/route.odb: $(BUILD)/route.stamp
+	$(call run,$(OPENROAD_BACKEND),flow/route.tcl)
+	$(LOG_CHECK) sta $(LOGS)/route.log
+
+# final database, netlist and extracted timing in both modes
+finish: $(BUILD)/final.odb
+$(BUILD)/finish.stamp: FORCE | $(BUILD)/route.odb
+	$(call stamp,flow/finish.tcl flow/shift_timing.tcl $(BACKEND_FILES) $(SDC_SHIFT) $(RC_RULES_SLOW) $(RC_RULES_FAST) $(BUILD)/route.odb,$(FINISH_SETTINGS))
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(BUILD)/finish.stamp
+	$(call run,$(OPENROAD_BACKEND),flow/finish.tcl)
+	$(LOG_CHECK) sta $(LOGS)/finish.log
+	$(call run,$(OPENROAD_BACKEND),flow/shift_timing.tcl)
+	$(LOG_CHECK) sta $(LOGS)/shift_timing.log
+
+# GDS with the kit's cell and SRAM layouts, and a picture of it
+gds: $(BUILD)/final.gds
+$(BUILD)/gds.stamp: FORCE | $(BUILD)/final.odb
+	$(call stamp,flow/stream_gds.py $(BUILD)/final.def $(SC_GDS) $(SRAM_GDS) $(VIEWS),)
+$(BUILD)/final.gds: $(BUILD)/gds.stamp
+	$(PYTHON_EXE) flow/stream_gds.py $(BUILD)/final.def $@ $(BUILD)/final.png > $(LOGS)/stream_gds.log 2>&1 \
+	    || { tail -25 $(LOGS)/stream_gds.log; exit 1; }
