@@ -58,3 +58,13 @@ has a short record beside this file.
      -
      - 341,001
      - 03_placement.rst
+   * - first sign-off
+     - 8c1098d
+     - GDS, whole signoff run
+     - -1.86
+     - -85.3
+     - -0.03 (ss), -0.09 (ff), -3.27 (shift)
+     - 0
+     - see record
+     - 429,015
+     - 04_first_signoff.rst

@@ -9,33 +9,48 @@ over AHB-Lite and reporting on a 64-bit valid/ready port.
 
 ![placed layout](runs/place.png)
 
-The placed design at commit `19d5b35`: eight SRAMs in two rows, the lane
+The placed design (run 03) at commit `19d5b35`: eight SRAMs in two rows, the lane
 groups and FFT in the channel between them, and the host logic under the north pins.
 
 ## Targets
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup at ss_100C_1v60, 5% OCV | WNS >= 0 | +0.47 ns after placement, ideal clocks; not yet routed | runs/03_placement.rst |
-| hold at ss and ff | >= 0 | not measured yet (no clock tree) | |
-| sustained throughput | <= 4,200 cycles a satellite at 32 lanes | 8,193 at 16 lanes = 4,097 normalised | bench run `+test=workload`, commit `26a694f` |
-| static IR drop | <= 3% per rail | not run yet | |
-| hold buffers | < 8% of standard-cell area | not run yet (no hold repair) | |
-| soon-banned cells at freeze | < 2% of instances | 81 of 49,204 (0.16%) after placement | `signoff/scripts/check_banned_cells.py`, runs/03_placement.rst |
-| starting utilisation | 46% | 45.97% at the floorplan | runs/03_placement.rst |
-| outline | 3:2, long edge north | die 2,934.34 x 1,961.12 um | runs/03_placement.rst |
-| cell count | about 38,000 placed | 47,807 synthesised, LANES = 16 | runs/01_first_synthesis.rst |
+| setup at ss_100C_1v60, 5% OCV | WNS >= 0 | -1.86 ns after routing (signoff, extracted); +0.47 ns at placement | runs/04_first_signoff.rst, runs/03_placement.rst |
+| hold at ss and ff | >= 0 | -0.03 ns ss, -0.09 ns ff in func; -3.27 ns in shift (DR-4 exceptions missing) | runs/04_first_signoff.rst |
+| sustained throughput | <= 4,200 cycles a satellite at 32 lanes | 8,193 at 16 lanes = 4,097 normalised | bench `+test=workload`, signoff goal, run 04 |
+| static IR drop | <= 3% per rail | 0.05% (fed over all met5 straps) | run 04 |
+| hold buffers | < 8% of standard-cell area | 0.83% (352 buffers) | run 04, `check_hold_buffers.py` |
+| soon-banned cells at freeze | < 2% of instances | 30 of 51,074 (0.06%) | run 04, `check_banned_cells.py` |
+| starting utilisation | 46% | 45.97% | run 04, `check_outline.py` |
+| outline | 3:2, long edge north | die 2,934.34 x 1,961.12 um | run 04 |
+| cell count | about 38,000 placed | 47,807 synthesised at LANES = 16 | runs/01_first_synthesis.rst |
 | ECO (revised kit) | no banned cells, <= 5% changed | not started | |
+
+Figures of run 04 come from the database built at commit `8c1098d` (see the record
+for the stage scripts it used).
 
 ## Status
 
 Closed: the specification, reference model, full RTL at LANES = 16, the
-self-checking bench (12 runs pass on the RTL), coverage and mutants in CI, the flow
-through detailed placement on the designed floorplan, and the early sign-off run on
-the placed database.
+self-checking bench (12 runs), coverage and mutants in CI, the flow to GDS, and a
+first whole `signoff` run. In that run lock, design, bench, coverage, mutants,
+gatesim, size, equiv, structure, crossings, grid, antenna, routing, macros,
+parasitics, corners, power, ir, sdc, constrained and exceptions pass, and so do the
+project's own checks (banned cells, hold-buffer area, outline, four-state X-check
+and the scan shift simulation through all eight chains).
 
-Open: clock trees, routing, GDS and a whole `signoff` run; the RTL is not frozen;
-the ECO for the revised kit is not started. Nothing is signed off.
+Open, each with its figure in `signoff/pending`: setup and recovery after routing,
+small functional hold misses, shift-mode hold (DR-4), slew on the test-control nets,
+clock port skew and slew, taps and a supply open in the west strip, and an RTL
+proof mismatch on the dump shifter. The RTL is not frozen, and the ECO for the
+revised kit is not started. Nothing is signed off.
+
+Known weaknesses: six mutants survive (three shown equivalent under the interface's
+rules, one that only delays a report after an hresetn in mid-search, two that
+need 32 lanes or an FFT value no 2-bit sample can reach); the LEF abstract, Liberty
+and SPEF hand-off views are not built yet. This is one flat level, so no flat timing
+across a hierarchy is needed.
 
 ## Required tools
 
