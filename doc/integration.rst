@@ -14,7 +14,7 @@ The AHB-Lite, system-time and peak-report ports, with ``acq_clk``, ``acq_rst_n``
 front-end samples, ``smp_clk`` and ``smp_rst_n`` sit on the west edge on met3, and the
 scan ports on the south edge on met2. The east edge has no pins.
 
-Routing inside the block uses li1 and met1 to met4. met5 carries only the block's
+Routing inside the block uses met1 to met4. met5 carries only the block's
 horizontal supply straps (``VPWR`` and ``VGND``, 27.2 um pitch), which are its supply
 pins, so the chip's grid joins the block from above on met5 or through via4 where
 its own straps cross. Signals of the chip may pass over the block on met5 only where

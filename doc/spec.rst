@@ -427,7 +427,8 @@ gaps carry soft placement blockages at their mouths.
 The north edge holds, west to east, the system-time group, ``acq_clk`` and
 ``acq_rst_n``, the AHB group with ``hclk`` and ``hresetn``, and the report group, in
 the order of ``flow/pin_order.txt``. The sample port sits on the west edge and the
-scan port on the south edge. Signals route on li1 and met1 to met4. The power grid
+scan port on the south edge. Signals route on met1 to met4, and li1 stays inside the
+cells, because the SRAM view has no li1 blockage over the macro. The power grid
 has met1 rails, met4 straps at 27.14 um and met5 straps at 27.2 um, with met5 over
 the macros joined to their met4 supply strips, and the block's supply pins are the
 met5 straps.
