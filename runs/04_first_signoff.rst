@@ -10,7 +10,7 @@ fitted to extraction and buffered ``scan_en``, and on an earlier placement they 
 figure is from the flow's own report, not from ``signoff``.
 
 ``signoff run signoff/cayambe_acq.toml -j 12`` then ran every check on this
-database. Passed: lock, design, bench (12 runs), coverage, mutants, gatesim (24 of
+database. Passed: lock, design, drc, goals, bench (12 runs), coverage, mutants, gatesim (24 of
 24), size, equiv, structure, crossings, grid, antenna, routing, macros, parasitics,
 corners, power, ir, sdc, constrained and exceptions. The project's own checks
 (``make check-banned check-hold check-outline check-xcheck check-scan``) passed::
@@ -57,5 +57,10 @@ Diagnosis and next fixes, each listed in signoff/pending:
   synthesised netlist passes, so it lies between the RTL and synthesis as the proof
   reads them, while every gate-level bench run passes.
 
-Not run: the ECO. The KLayout DRC result of this run is recorded below when it
-finished.
+The kit's KLayout deck (sky130A_mr.drc) found no marker in the GDS, after 1,466 s,
+and the throughput goal passed. The run ended::
+
+    SIGNOFF FAIL cayambe_acq (not signed off): 23 passed; failed: rtl, placement, lvs,
+    slack, clocks, electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+Not run: the ECO, and the density rules (not asked of a block).

@@ -65,6 +65,6 @@ has a short record beside this file.
      - -85.3
      - -0.03 (ss), -0.09 (ff), -3.27 (shift)
      - 0
-     - see record
+     - 0 (KLayout deck)
      - 429,015
      - 04_first_signoff.rst

@@ -34,7 +34,7 @@ for the stage scripts it used).
 
 Closed: the specification, reference model, full RTL at LANES = 16, the
 self-checking bench (12 runs), coverage and mutants in CI, the flow to GDS, and a
-first whole `signoff` run. In that run lock, design, bench, coverage, mutants,
+first whole `signoff` run. In that run lock, design, drc, goals, bench, coverage, mutants,
 gatesim, size, equiv, structure, crossings, grid, antenna, routing, macros,
 parasitics, corners, power, ir, sdc, constrained and exceptions pass, and so do the
 project's own checks (banned cells, hold-buffer area, outline, four-state X-check
@@ -42,8 +42,8 @@ and the scan shift simulation through all eight chains).
 
 Open, each with its figure in `signoff/pending`: setup and recovery after routing,
 small functional hold misses, shift-mode hold (DR-4), slew on the test-control nets,
-clock port skew and slew, taps and a supply open in the west strip, and an RTL
-proof mismatch on the dump shifter. The RTL is not frozen, and the ECO for the
+clock port skew and slew, taps and a supply open in the west strip, an RTL proof mismatch on the dump shifter, and the
+record of figures in runs/signoff.csv. The RTL is not frozen, and the ECO for the
 revised kit is not started. Nothing is signed off.
 
 Known weaknesses: six mutants survive (three shown equivalent under the interface's
