@@ -26,6 +26,7 @@ module acq_ahb #(
   output logic        ahb_hreadyout,
   output logic        ahb_hresp,
   output logic        job_push,
+  output logic        job_store,
   output logic [63:0] job_entry,
   input  logic        job_full,
   input  logic [3:0]  job_count,
@@ -94,6 +95,9 @@ module acq_ahb #(
 
   assign search_invalid = !ahb_hwdata[11] && (ahb_hwdata[10:0] > 11'd2045 || ahb_hwdata[17:12] == 6'd0 || ahb_hwdata[17:12] > 6'd32);
   assign job_refused = search_invalid || job_full || acq_reset;
+  // The entry is stored in every JOB_CHECK cycle and pushed only when the checks pass,
+  // so the checks on ahb_hwdata reach the FIFO pointer alone and not every storage enable.
+  assign job_store = state == JOB_CHECK;
   assign job_push = state == JOB_CHECK && !job_refused;
   assign job_entry = {job_freq, ahb_hwdata};
 

@@ -4,6 +4,9 @@
 // flag comes through two stages and the pointers through three, so a pointer
 // that jumps to zero in a reset never shows up ahead of the clear.
 // SEEN adds write_seen, high when every written entry is visible to the reader.
+// write_store writes the data into the free entry and write_en pushes it. A writer
+// that decides late can store early and push in the same cycle; one that does not
+// ties both to the same signal.
 module acq_async_fifo #(
   parameter int WIDTH = 32,
   parameter int DEPTH = 4,
@@ -13,6 +16,7 @@ module acq_async_fifo #(
   input  logic                     write_rst_n,
   input  logic                     write_clear,
   input  logic                     write_en,
+  input  logic                     write_store,
   input  logic [WIDTH-1:0]         write_data,
   output logic                     write_full,
   output logic [$clog2(DEPTH):0]   write_count,
@@ -70,7 +74,7 @@ module acq_async_fifo #(
   end
 
   always_ff @(posedge write_clk) begin
-    if (write_accept) begin
+    if (write_store && !write_full && !write_clear) begin
       storage[write_pointer[INDEX-1:0]] <= write_data;
     end
   end

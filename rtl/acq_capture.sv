@@ -177,6 +177,7 @@ module acq_capture (
     .write_rst_n (smp_rst_n),
     .write_clear (engine_reset),
     .write_en    (word_ready),
+    .write_store (word_ready),
     .write_data  (word),
     .write_full  (),
     .write_count (),

@@ -58,9 +58,10 @@ module acq_seq #(
 
   localparam logic [PASS_BITS-1:0] LAST_PASS = PASS_BITS'(128 / LANES - 1);
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     SETTLE,
+    SETTLE_LAST,
     RUN,
     CAPTURE
   } state_t;
@@ -95,13 +96,28 @@ module acq_seq #(
   logic                 start_invalid;
   logic                 start_search;
   logic                 capture_end;
+  logic                 head_valid;
+  logic                 head_capture;
 
-  // The FIFO head is only trusted two cycles after a pop, which the SETTLE state
-  // and the length of a capture or a search provide. desc_ready is likewise
-  // sampled no earlier than the cycle after the previous descriptor.
-  assign start_capture = job_valid && job_capture && smp_ready;
-  assign start_invalid = job_valid && !job_capture && !snap_valid && desc_ready;
-  assign start_search = job_valid && !job_capture && snap_valid && desc_ready && grid_free[next_grid] && preroll_ready;
+  // The start decision reads a registered copy of the head's valid flag and job
+  // kind, because the read pointer's path through the FIFO's storage mux is too
+  // long to also drive every descriptor enable. The copy lags the pointer by a
+  // cycle, so the head is only trusted three cycles after a pop, which the two
+  // SETTLE states and the length of a capture or a search provide. desc_ready is
+  // likewise sampled no earlier than the cycle after the previous descriptor.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      head_capture <= 1'b0;
+    end else begin
+      head_valid <= job_valid;
+      head_capture <= job_capture;
+    end
+  end
+
+  assign start_capture = head_valid && head_capture && smp_ready;
+  assign start_invalid = head_valid && !head_capture && !snap_valid && desc_ready;
+  assign start_search = head_valid && !head_capture && snap_valid && desc_ready && grid_free[next_grid] && preroll_ready;
   assign capture_end = state == CAPTURE && (cap_done || cap_abort);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -164,6 +180,9 @@ module acq_seq #(
           end
         end
         SETTLE: begin
+          state <= SETTLE_LAST;
+        end
+        SETTLE_LAST: begin
           state <= IDLE;
         end
         RUN: begin

@@ -70,6 +70,7 @@ module cayambe_acq #(
 
   // host interface and job FIFO
   logic        job_push;
+  logic        job_store;
   logic [63:0] job_entry;
   logic        job_full;
   logic [3:0]  job_count;
@@ -104,6 +105,7 @@ module cayambe_acq #(
     .ahb_hreadyout (ahb_hreadyout),
     .ahb_hresp     (ahb_hresp),
     .job_push      (job_push),
+    .job_store     (job_store),
     .job_entry     (job_entry),
     .job_full      (job_full),
     .job_count     (job_count),
@@ -125,6 +127,7 @@ module cayambe_acq #(
     .write_rst_n (hresetn),
     .write_clear (acq_reset_host),
     .write_en    (job_push),
+    .write_store (job_store),
     .write_data  (job_entry),
     .write_full  (job_full),
     .write_count (job_count),
