@@ -174,13 +174,16 @@ module acq_corr_group #(
   end
 
   logic               shift_clk;
-  logic [23:0]        shift_word [GROUP_LANES];
   logic signed [11:0] held_total_i;
   logic signed [11:0] held_total_q;
   logic [3:0]         held_sum;
   logic               held_half;
   logic signed [11:0] out_t_i;
   logic signed [11:0] out_t_q;
+
+  // The shifter is a packed array. Yosys takes an unpacked one for a memory, widens it to
+  // four words a row and names each flop by row, so shift_word[1][0] would be word 4's bit.
+  logic [GROUP_LANES-1:0][23:0] shift_word;
 
   acq_clock_gate shift_gate (
     .clk         (clk),

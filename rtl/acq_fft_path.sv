@@ -231,8 +231,9 @@ module acq_fft_path (
   assign {s1_fly, a_swap, s2_fly, s2_rotate, s2_swap, m1_code, s3_fly, d_swap, s4_fly, s4_rotate} = control;
 
   // stage 1, feedback of 8
-  logic signed [16:0] s1_line_re [8];
-  logic signed [16:0] s1_line_im [8];
+  // packed, to keep the flops out of memory inference and under their own names
+  logic [7:0][16:0]   s1_line_re;
+  logic [7:0][16:0]   s1_line_im;
   logic signed [16:0] s1_head_re;
   logic signed [16:0] s1_head_im;
   logic signed [16:0] s1_out_re;
@@ -341,8 +342,8 @@ module acq_fft_path (
   end
 
   // stage 3, feedback of 2
-  logic signed [19:0] s3_line_re [2];
-  logic signed [19:0] s3_line_im [2];
+  logic [1:0][19:0]   s3_line_re;
+  logic [1:0][19:0]   s3_line_im;
   logic signed [19:0] s3_head_re;
   logic signed [19:0] s3_head_im;
   logic signed [19:0] s3_out_re;

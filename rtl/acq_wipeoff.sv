@@ -102,8 +102,9 @@ module acq_wipeoff (
   logic [31:0] frequency_5;
   logic [31:0] frequency_7;
   logic [31:0] multiple [8];
-  logic [2:0]  sector [8];
-  logic [2:0]  sector_held [8];
+  // packed, to keep the flops out of memory inference and under their own names
+  logic [7:0][2:0] sector;
+  logic [7:0][2:0] sector_held;
 
   acq_clock_gate phase_gate (
     .clk         (clk),
@@ -138,9 +139,13 @@ module acq_wipeoff (
   end
 
   // rotation
-  logic              sample_clk;
-  logic signed [4:0] wiped_i [8];
-  logic signed [4:0] wiped_q [8];
+  // Elements of a packed array are unsigned unless their named type is signed, and the
+  // pair sums and word total below sign-extend each element.
+  typedef logic signed [4:0] wiped_t;
+
+  logic            sample_clk;
+  wiped_t [7:0]    wiped_i;
+  wiped_t [7:0]    wiped_q;
 
   acq_clock_gate sample_gate (
     .clk         (clk),
