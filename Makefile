@@ -120,9 +120,9 @@ early: place
 include flow/backend.mk
 include signoff/scripts/checks.mk
 
-# whole sign-off: every stage to GDS, the signoff command, then the project's own checks;
-# every part runs, and the target fails if any of them failed
-signoff: gds
+# whole sign-off: every stage to GDS and the hand-off views, the signoff command, then the
+# project's own checks; every part runs, and the target fails if any of them failed
+signoff: gds views
 	status=0; \
 	$(SIGNOFF) --out build/signoff/$(DESIGN) || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \

@@ -68,5 +68,8 @@ flops (936 or 937 each), chain 6 the hclk flops (700) and chain 7 the smp_clk fl
 Views
 -----
 
-``make gds`` builds the GDS. The LEF abstract, Liberty views and SPEF are not yet
-produced by the flow.
+``make views`` builds the hand-off views in ``build/cayambe_acq/views``: the GDS, the
+abstract LEF, Liberty timing models at ss and ff (each written in a session with
+only its own corner loaded), the netlist, SPEF at both corners, the SDC of each mode
+and the north-edge pin order. The Liberty models are estimates in one respect: the
+SRAMs have only a typical view, which the SDC derates by 10% at both corners.

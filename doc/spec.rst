@@ -317,8 +317,8 @@ Clocks, resets and modes
      - ``smp_clk``
      - 61.094 ns
      - 1.5 / 0.05 ns
-   * - scan_clk (mode shift)
-     - all three clock ports
+   * - scan_clk, scan_hclk, scan_smp_clk (mode shift)
+     - ``acq_clk``, ``hclk``, ``smp_clk``
      - 40 ns
      - 1.5 / 0.05 ns
 
@@ -337,7 +337,9 @@ slots, and the snapshot port. ``scan_en`` drives each gate's test enable.
 
 In mode ``func`` ``test_mode`` and ``scan_en`` are 0. In mode ``shift`` both are 1,
 the resets are held high, and the tester's 25 MHz clock drives all three clock
-ports. ``test_mode`` forces every reset flag from another domain to "not in reset",
+ports. The shift constraints name it once at each port (one waveform, no clock
+groups), so paths between the trees are timed as on one clock while each port's
+budget counts from its own tree. ``test_mode`` forces every reset flag from another domain to "not in reset",
 so the synchroniser chains shift like other flops. Full scan uses eight chains,
 ``scan_in[k]`` to ``scan_out[k]``: chains 0 to 5 hold the acq_clk flops, chain 6 the
 hclk flops and chain 7 the smp_clk flops. Each chain stays inside one clock domain

@@ -75,3 +75,32 @@ $(BUILD)/gds.stamp: FORCE | $(BUILD)/final.odb
 $(BUILD)/final.gds: $(BUILD)/gds.stamp
 	$(PYTHON_EXE) flow/stream_gds.py $(BUILD)/final.def $@ $(BUILD)/final.png > $(LOGS)/stream_gds.log 2>&1 \
 	    || { tail -25 $(LOGS)/stream_gds.log; exit 1; }
+
+# hand-off views: GDS, abstract LEF, Liberty at both corners, netlist, SPEF, SDC and pin order
+VIEWS_DIR = $(BUILD)/views
+VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef _ss.lib _ff.lib .v _ss.spef _ff.spef _func.sdc _shift.sdc) \
+    $(VIEWS_DIR)/pin_order.txt
+
+.PHONY: views
+views: $(VIEW_FILES)
+$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN)_ss.lib &: flow/views.tcl $(BUILD)/final.odb
+	@mkdir -p $(VIEWS_DIR)
+	VIEW_CORNER=ss $(OPENROAD_BACKEND) flow/views.tcl > $(LOGS)/views_ss.log 2>&1 || { tail -25 $(LOGS)/views_ss.log; exit 1; }
+$(VIEWS_DIR)/$(DESIGN)_ff.lib: flow/views.tcl $(BUILD)/final.odb
+	@mkdir -p $(VIEWS_DIR)
+	VIEW_CORNER=ff $(OPENROAD_BACKEND) flow/views.tcl > $(LOGS)/views_ff.log 2>&1 || { tail -25 $(LOGS)/views_ff.log; exit 1; }
+$(VIEWS_DIR)/$(DESIGN).gds: $(BUILD)/final.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+$(VIEWS_DIR)/$(DESIGN).v: $(BUILD)/final.v
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+$(VIEWS_DIR)/$(DESIGN)_%.spef: $(BUILD)/final.odb
+	@mkdir -p $(VIEWS_DIR)
+	cp $(BUILD)/final_$*.spef $@
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: flow/constraints/$(DESIGN)_%.sdc
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+$(VIEWS_DIR)/pin_order.txt: $(PIN_ORDER)
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@

@@ -68,3 +68,13 @@ has a short record beside this file.
      - 0 (KLayout deck)
      - 429,015
      - 04_first_signoff.rst
+   * - registered job head
+     - 44ac50d
+     - GDS, signoff without drc
+     - +0.434
+     - 0
+     - +0.125 (ss), +0.017 (ff), -2.11 (shift)
+     - 0
+     - 0 (router)
+     - 467,092
+     - 05_registered_job_head.rst

@@ -22,6 +22,20 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
+# In shift mode the test clock is named at each clock port, so that ports count from their own
+# tree. scan_clk, at acq_clk, takes its limits from the specification; the other two take the same.
+[[timing.clock]]
+name = "scan_hclk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.5]
+
+[[timing.clock]]
+name = "scan_smp_clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.5]
+
 # drivers and loads of every port, from the specification's interface section
 [[timing.port]]
 name = "*"
@@ -60,6 +74,18 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+# SRAM address and mask pins
+[[timing.macro_pin]]
+name = ["search.snapshot.bank0.macro/addr0[*]", "search.snapshot.bank0.macro/wmask0[*]", "search.snapshot.bank0.macro/addr1[*]",
+         "search.snapshot.bank1.macro/addr0[*]", "search.snapshot.bank1.macro/wmask0[*]", "search.snapshot.bank1.macro/addr1[*]",
+         "search.psum.bank0.macro/addr0[*]", "search.psum.bank0.macro/wmask0[*]", "search.psum.bank0.macro/addr1[*]",
+         "search.psum.bank1.macro/addr0[*]", "search.psum.bank1.macro/wmask0[*]", "search.psum.bank1.macro/addr1[*]",
+         "backend.u_grid.macro[0].u_sram.macro/addr0[*]", "backend.u_grid.macro[0].u_sram.macro/wmask0[*]", "backend.u_grid.macro[0].u_sram.macro/addr1[*]",
+         "backend.u_grid.macro[1].u_sram.macro/addr0[*]", "backend.u_grid.macro[1].u_sram.macro/wmask0[*]", "backend.u_grid.macro[1].u_sram.macro/addr1[*]",
+         "backend.u_grid.macro[2].u_sram.macro/addr0[*]", "backend.u_grid.macro[2].u_sram.macro/wmask0[*]", "backend.u_grid.macro[2].u_sram.macro/addr1[*]",
+         "backend.u_grid.macro[3].u_sram.macro/addr0[*]", "backend.u_grid.macro[3].u_sram.macro/wmask0[*]", "backend.u_grid.macro[3].u_sram.macro/addr1[*]"]
+reason = "the kit's SRAM view limits address and mask slew to 0.04 ns, the top of its own tables, which no sky130hd driver meets; the flow's copy of the view drops that limit, and the SDC's 0.75 ns holds these pins"
 
 # AHB-Lite inputs that carry nothing for this subordinate
 [[allow]]

@@ -72,6 +72,8 @@ def main():
     parser.add_argument("--tolerance-points", type=float, default=1.0)
     parser.add_argument("--aspect", type=float, default=1.5)
     parser.add_argument("--aspect-tolerance-pct", type=float, default=1.0)
+    parser.add_argument("--frozen-die", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="die outline fixed at RTL freeze, in um")
     args = parser.parse_args()
 
     areas = liberty_areas(args.liberty)
@@ -113,6 +115,8 @@ def main():
         problems.append("long edge is not north")
     if abs(aspect / args.aspect - 1.0) > args.aspect_tolerance_pct / 100.0:
         problems.append(f"aspect off {args.aspect:g} by more than {args.aspect_tolerance_pct}%")
+    if args.frozen_die and (abs(die_w - args.frozen_die[0]) > 0.005 or abs(die_h - args.frozen_die[1]) > 0.005):
+        problems.append(f"die differs from the frozen {args.frozen_die[0]:.2f} x {args.frozen_die[1]:.2f} um")
     figure = f"utilisation {utilisation:.2f}%, die {die_w:.1f} x {die_h:.1f} um, aspect {aspect:.4f}"
     finish(NAME, not problems, "; ".join([figure] + problems))
 
