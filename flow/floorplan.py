@@ -44,6 +44,12 @@ core_area = (cell_area + macro_area) / (number("CORE_UTILISATION") / 100)
 core_height = math.sqrt(core_area / number("ASPECT"))
 core_width = round(core_height * number("ASPECT") / site_width) * site_width
 core_height = round(core_height / row_height) * row_height
+
+# From RTL freeze on the core keeps the size that the frozen netlist gave.
+if settings["FROZEN_CORE"]:
+    core_width, core_height = (float(value) for value in settings["FROZEN_CORE"].split())
+    print(f"floorplan: core fixed at RTL freeze, utilisation "
+          f"{100 * (cell_area + macro_area) / (core_width * core_height):.2f}%")
 print(f"floorplan: cell area {cell_area:.0f} um2, macro area {macro_area:.0f} um2, "
       f"core {core_width:.2f} x {core_height:.2f} um")
 if core_width < number("CORE_MIN_WIDTH"):

@@ -32,6 +32,8 @@ CLOCK_GATE_CELL = sky130_fd_sc_hd__sdlclkp
 # floorplan
 SITE = unithd
 CORE_UTILISATION = 46
+# core width and height in um, fixed at RTL freeze from the utilisation above
+FROZEN_CORE = 2923.76 1950.24
 ASPECT = 1.5
 DIE_MARGIN = 5.52
 CORE_MIN_WIDTH = 2890

@@ -8,6 +8,7 @@ SCAN_CHAINS       ?= build/cayambe_acq/scan_chains.txt
 HOLD_BUFFER_LIST  ?=
 SRAM_MODEL        ?= tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
 SCAN_SIMULATOR    ?= icarus
+FROZEN_DIE        ?= 2934.80 1961.12
 CHECKS_WORK       ?= build/cayambe_acq/checks
 
 ODB_PYTHON = openroad -python -exit -no_splash -threads 4
@@ -23,7 +24,7 @@ check-hold:
 
 # die and core are fixed at the floorplan, so the final database serves as well
 check-outline:
-	$(ODB_PYTHON) $(OWN_CHECKS_DIR)/check_outline.py $(DB) --area-report $(SYNTH_AREA_REPORT)
+	$(ODB_PYTHON) $(OWN_CHECKS_DIR)/check_outline.py $(DB) --area-report $(SYNTH_AREA_REPORT) --frozen-die $(FROZEN_DIE)
 
 check-xcheck:
 	python3 $(OWN_CHECKS_DIR)/check_xcheck.py $(NETLIST) --sram-model $(SRAM_MODEL) --work $(CHECKS_WORK)/xcheck
