@@ -66,6 +66,37 @@ proc repair_hold {margin} {
     default_dont_use
 }
 
+# input ports held by case analysis, with their values
+proc held_ports {} {
+    set held {}
+    set pins [[sta::top_instance] pin_iterator]
+    while {[$pins has_next]} {
+        set pin [$pins next]
+        if {[sta::pin_direction $pin] eq "input" && [sta::pin_sim_logic_value $pin] in {0 1}} {
+            dict set held [get_full_name $pin] [sta::pin_sim_logic_value $pin]
+        }
+    }
+    $pins finish
+    return $held
+}
+
+# repair_design leaves constant nets alone, so the case analysis of the held ports is lifted for it.
+proc repair_design_unheld {held args} {
+    dict for {port value} $held { unset_case_analysis [get_ports $port] }
+    repair_design {*}$args
+    dict for {port value} $held { set_case_analysis $value [get_ports $port] }
+}
+
+# worst recovery (max) or removal (min) slack at a corner
+proc async_slack {corner side} {
+    set worst inf
+    foreach path_end [find_timing_paths -path_delay $side -corner $corner -path_group asynchronous \
+                          -group_path_count 1 -endpoint_path_count 1] {
+        set worst [expr {min($worst, [$path_end slack])}]
+    }
+    return $worst
+}
+
 proc cell_count {patterns} {
     set count 0
     foreach inst [[ord::get_db_block] getInsts] {
@@ -99,6 +130,10 @@ proc report_stage {stage} {
                 [expr {[sta::worst_slack_scene $scene $side] * 1e9}] \
                 [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e9}]]
         }
+    }
+    foreach corner {ss ff} {
+        lappend lines [format "%s recovery WNS %.3f removal WNS %.3f" $corner \
+            [expr {[async_slack $corner max] * 1e9}] [expr {[async_slack $corner min] * 1e9}]]
     }
     lappend lines [format "hold buffers %d, %.1f um2" $hold_count $hold_area]
     lappend lines "banned cells [cell_count $::env(BANNED_CELLS)]"

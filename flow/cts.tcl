@@ -63,12 +63,117 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM pin edges: [llength $keep_outs] keep-outs, $taps taps taken out"
 
-# scan_en reaches every scan flop, but both modes hold it constant, so no repair has buffered
-# it. Unbuffered, the net (6,560 pins) also kept the antenna checker busy for over ten minutes.
-unset_case_analysis [get_ports scan_en]
+# reset trees
+# Repair after placement strung each reset port's net into a chain of slew buffers, and the far
+# end of the acq_rst_n chain missed recovery. The chain goes, and a tree of equal depth replaces
+# it, so that every reset pin sees about the same delay. Its nets and buffers are named after
+# the port, apart from each other: a buffer and a net of one name made the SPEF reader take the
+# net's nodes for the buffer's pins, and the tree lost its wire load.
+proc is_buffer {inst} {
+    regexp {__(buf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$} [[$inst getMaster] getName]
+}
+proc db_pin_location {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list $x $y]
+}
+proc sta_pin {iterm} { sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+proc microns {x y} {
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    return [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+}
+proc port_location {bterm} {
+    set box [$bterm getBBox]
+    return [microns [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Splits {iterm x y} items in two along their wider side, and each half again.
+proc quarters {items} {
+    set parts {}
+    foreach half [halves $items] {
+        if {[llength $half] > 1} { lappend parts {*}[halves $half] } elseif {[llength $half]} { lappend parts $half }
+    }
+    return $parts
+}
+proc halves {items} {
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $items]
+    set middle [expr {[llength $sorted] / 2}]
+    return [list [lrange $sorted 0 $middle-1] [lrange $sorted $middle end]]
+}
+
+# One buffer for the items, placed at their centre; returns its input as an item.
+proc tree_buffer {port items} {
+    set x [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 1}]] / [llength $items]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 2}]] / [llength $items]}]
+    insert_buffer -buffer_cell $::env(RESET_BUFFER) -net [[[lindex $items 0 0] getNet] getName] \
+        -load_pins [lmap item $items {sta_pin [lindex $item 0]}] -location [microns $x $y] \
+        -buffer_name ${port}_buffer -net_name ${port}_tree
+    foreach iterm [[[lindex $items 0 0] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set input [[$iterm getInst] findITerm A]
+            return [list $input $x $y]
+        }
+    }
+    error "reset tree of $port: no buffer drives [[[lindex $items 0 0] getNet] getName]"
+}
+proc tree_level {port items levels} {
+    if {$levels > 0} {
+        set items [lmap part [quarters $items] {tree_level $port $part [expr {$levels - 1}]}]
+    }
+    return [tree_buffer $port $items]
+}
+
+proc reset_tree {port} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port]
+    set buffers {}
+    set sinks {}
+    set queue [list [$bterm getNet]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![is_buffer $inst]} {
+                lappend sinks $iterm
+                continue
+            }
+            lappend buffers [$inst getName]
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+            }
+        }
+    }
+    # An empty list would make remove_buffers strip every buffer of the design.
+    if {[llength $buffers]} { remove_buffers {*}[lmap name $buffers {get_cells $name}] }
+    set items [lmap iterm $sinks {list $iterm {*}[db_pin_location $iterm]}]
+    set levels [expr {max(0, int(ceil(log(double([llength $items]) / $::env(RESET_LEAF_SINKS)) / log(4))))}]
+    tree_level $port $items $levels
+    insert_buffer -buffer_cell $::env(RESET_BUFFER) -net [[$bterm getNet] getName] -location [port_location $bterm] \
+        -buffer_name ${port}_port -net_name ${port}_tree
+    puts "reset tree $port: [llength $buffers] buffers removed, [llength $sinks] pins, $levels levels below the root"
+}
+foreach port $::env(RESET_PORTS) { reset_tree $port }
+
+# Test controls are held by case analysis in both modes, so no repair has buffered them: scan_en
+# reaches every scan flop, and test_mode crosses the die to the reset bypasses. Each gets a port
+# buffer, and repair_design runs with the case analysis lifted.
+set held [held_ports]
+dict for {port value} $held {
+    set bterm [$block findBTerm $port]
+    insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [[$bterm getNet] getName] -location [port_location $bterm] \
+        -buffer_name ${port}_port
+}
 estimate_parasitics -placement
-repair_design
-set_case_analysis 0 [get_ports scan_en]
+repair_design_unheld $held
+puts "held ports buffered: [dict keys $held]"
 global_connect
 detailed_placement
 
@@ -152,14 +257,76 @@ foreach iterm [sram_clock_pins] {
             if {$length < $nearest} { set nearest $length; set net $candidate }
         }
     }
+    # The two clock pins sit at opposite ends of the macro, far from the capture registers. On
+    # the leaf, the wire across the macro slowed the edges of every register there, so each pin
+    # gets its own buffer beside the leaf's, fed from the same net.
+    set leaf $net
+    set location [microns $x $y]
+    foreach driver [$leaf getITerms] {
+        if {[$driver isOutputSignal] && [regexp {clkbuf} [[[$driver getInst] getMaster] getName]]} {
+            set net [[[$driver getInst] findITerm A] getNet]
+            set location [microns {*}[db_pin_location $driver]]
+        }
+    }
     $iterm connect $net
-    puts "SRAM clock [$inst getName]/[[$iterm getMTerm] getName] on [$net getName]"
+    insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins [sta_pin $iterm] -location $location \
+        -buffer_name clkbuf_sram
+    puts "SRAM clock [$inst getName]/[[$iterm getMTerm] getName] beside [$leaf getName], from [$net getName]"
 }
+
+# A buffer at each clock port, so that the port drives no more than a short wire
+foreach clock [all_clocks] {
+    set bterm [$block findBTerm [get_full_name [lindex [get_property $clock sources] 0]]]
+    insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -net [[$bterm getNet] getName] -location [port_location $bterm] \
+        -buffer_name clkbuf_port_[get_name $clock]
+}
+detailed_placement
+global_connect
 
 # Port budgets follow the tree from here on.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 estimate_parasitics -placement
+
+# slow register clocks
+# Some branches of the register tree run from the channel to leaves along both SRAM rows, and
+# registers hung on such a branch, or on a leaf spread wide, saw slow edges. Those registers are
+# split in up to four groups by place, each behind a buffer of its own.
+proc slow_clock_loads {} {
+    sta::find_delays
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {__clk(buf|inv)_} [[[$driver getInst] getMaster] getName]]
+            || ![sta::is_clock [sta_pin $driver]]} continue
+        set loads {}
+        set slow 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [regexp {__clk(buf|inv)} [[[$iterm getInst] getMaster] getName]]} continue
+            lappend loads $iterm
+            set vertex [lindex [[sta_pin $iterm] vertices] 0]
+            if {max([$vertex slew rise max], [$vertex slew fall max]) > $::env(CLOCK_PIN_SLEW) * 1e-9} { set slow 1 }
+        }
+        if {$slow} { dict set found [$net getName] $loads }
+    }
+    return $found
+}
+foreach round {1 2} {
+    set slow [slow_clock_loads]
+    dict for {name loads} $slow {
+        set items [lmap iterm $loads {list $iterm {*}[db_pin_location $iterm]}]
+        foreach part [quarters $items] {
+            set x [expr {[tcl::mathop::+ {*}[lmap item $part {lindex $item 1}]] / [llength $part]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap item $part {lindex $item 2}]] / [llength $part]}]
+            insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -net $name -load_pins [lmap item $part {sta_pin [lindex $item 0]}] \
+                -location [microns $x $y] -buffer_name clkbuf_split
+        }
+    }
+    puts "register clock nets split, round $round: [dict size $slow]"
+    if {![dict size $slow]} break
+    detailed_placement
+    estimate_parasitics -placement
+}
 report_stage cts_tree
 
 # repair after the tree
@@ -209,7 +376,16 @@ dict for {clock pins} $registers {
         foreach output [list stdout $file] { puts $output $line }
     }
 }
+sta::find_delays
+set slews [lmap pin [sta::all_registers -clock_pins] {
+    set vertex [lindex [$pin vertices] 0]
+    expr {max([$vertex slew rise max], [$vertex slew fall max])}
+}]
+set over 0
+foreach slew $slews { if {$slew > $::env(CLOCK_PIN_SLEW) * 1e-9} { incr over } }
 foreach output [list stdout $file] {
+    puts $output [format "\nregister clock pins %d, slowest edge %.3f ns at ss, %d over %.3f ns" [llength $slews] \
+        [expr {[tcl::mathfunc::max {*}$slews] * 1e9}] $over $::env(CLOCK_PIN_SLEW)]
     puts $output "\n[format "%-46s %-6s %10s %12s %10s" "SRAM clock pin" corner sram_ns capture_ns sram_late_ns]"
 }
 dict for {name ports} $capture {

@@ -144,6 +144,40 @@ if settings["GAP_BLOCKAGE"] == "soft":
             x1, x2 = to_dbu(column_x[column] + macro_width), to_dbu(column_x[column + 1])
             odb.dbBlockage_create(block, x1 + halo, y1, x2 - halo, y2).setSoft()
 
+# The clock-tree stage clears the rows along an SRAM's pin edges of cells and taps up to the
+# macro's keep-out. Where the strip between that keep-out and the core edge is narrower than a
+# row needs for a tap, the rows in it go too, so that no cell lands there without a tap.
+reach = to_dbu(number("MACRO_HALO") + (number("SRAM_PIN_EDGE_ROWS") + 1) * row_height)
+strips = []
+for inst in macros:
+    box = inst.getBBox()
+    west, east = box.xMin() - halo, box.xMax() + halo
+    if 0 < west - to_dbu(core[0]) < to_dbu(number("ROW_MIN_WIDTH")):
+        strips.append((to_dbu(core[0]), box.yMin() - reach, west, box.yMax() + reach))
+    if 0 < to_dbu(core[2]) - east < to_dbu(number("ROW_MIN_WIDTH")):
+        strips.append((east, box.yMin() - reach, to_dbu(core[2]), box.yMax() + reach))
+cut = 0
+for row in list(block.getRows()):
+    box = row.getBBox()
+    spans = [(box.xMin(), box.xMax())]
+    for x1, y1, x2, y2 in strips:
+        if box.yMin() >= y2 or box.yMax() <= y1:
+            continue
+        spans = [piece for start, end in spans
+                 for piece in ((start, min(end, x1)), (max(start, x2), end)) if piece[1] > piece[0]]
+    if spans == [(box.xMin(), box.xMax())]:
+        continue
+    row_site, origin_y, orient = row.getSite(), row.getOrigin()[1], row.getOrient()
+    name, width = row.getName(), row_site.getWidth()
+    odb.dbRow_destroy(row)
+    for index, (start, end) in enumerate(spans):
+        start = box.xMin() + -(-(start - box.xMin()) // width) * width
+        sites = (end - start) // width
+        if sites > 0:
+            odb.dbRow_create(block, f"{name}_{index}", row_site, start, origin_y, orient, "HORIZONTAL", sites, width)
+    cut += 1
+print(f"floorplan: {len(strips)} strips beside SRAMs without rows, {cut} rows cut")
+
 # Rows narrower than 14 um beside a macro would get no tap, so tapcell drops them.
 design.evalTclString(
     f"tapcell -tapcell_master {settings['TAP_CELL']} -distance {settings['TAP_DISTANCE']} "

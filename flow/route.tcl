@@ -18,7 +18,7 @@ report_stage route_global
 # Repair with global-route parasitics, then route again from scratch: the incremental
 # router stopped here with GRT-0229 on an edge usage of 65535.
 set start [clock seconds]
-repair_design
+repair_design_unheld [held_ports] -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
 repair_hold $::env(HOLD_MARGIN)
 detailed_placement
@@ -49,10 +49,14 @@ set start [clock seconds]
 detailed_route {*}$route_args
 puts "detailed route: [expr {[clock seconds] - $start}] s"
 
-# Nets that still break an antenna rule get a diode in room made by taking the decap out.
+# Nets that still break an antenna rule get a diode in room made by taking the decap out. The
+# diodes are legalised before the filler goes back, since repair_antennas put one against a
+# tie cell's padding.
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
     remove_fillers
     repair_antennas $::env(DIODE_CELL) -iterations 1 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+    detailed_placement
+    check_placement -verbose
     filler_placement $filler
     global_connect
     detailed_route {*}$route_args

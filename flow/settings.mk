@@ -20,7 +20,7 @@ SRAM_LIB = $(KIT_BUILD)/$(SRAM)_TT_1p8V_25C.lib
 SRAM_ANTENNA_GATE_AREA = 0.06
 DONT_USE = sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__*dly* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dlclkp_* sky130_fd_sc_hd__sdlclkp_* sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr* sky130_fd_sc_hd__einv* sky130_fd_sc_hd__ebuf* sky130_fd_sc_hd__fa_* sky130_fd_sc_hd__fah* sky130_fd_sc_hd__ha_* sky130_fd_sc_hd__a2111* sky130_fd_sc_hd__o2111*
 TIE_CELL = sky130_fd_sc_hd__conb_1
-PNR_DONT_USE = sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__*dly*
+PNR_DONT_USE = sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__*dly* sky130_fd_sc_hd__a2111* sky130_fd_sc_hd__o2111* sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkinv_1
 PORT_DRIVER = sky130_fd_sc_hd__buf_2
 
 # synth
@@ -46,6 +46,7 @@ BAND_NORTH = 300
 SRAM_ROUTE_GRID = 6.9
 SRAM_TOP_OFFSET = 0.8
 MACRO_HALO = 2.72
+SRAM_PIN_EDGE_ROWS = 2
 GAP_BLOCKAGE = soft
 ROW_MIN_WIDTH = 14
 TAP_CELL = sky130_fd_sc_hd__tapvpwrvgnd_1

@@ -40,7 +40,9 @@ if text.count("<lef-files>") != len(lef_files) or "<map-file>" not in text:
 technology = db.Technology.create_technology("cayambe_sky130A")
 technology.load(str(tech_dir / "sky130A.lyt"))
 options = technology.load_layout_options
-options.lefdef_config.macro_resolution_mode = 0
+# The SRAM LEF has no FOREIGN line, so the default mode drew the macro from its LEF pins and
+# obstructions. Mode 2 takes every macro from the layout files, found by its name.
+options.lefdef_config.macro_resolution_mode = 2
 options.lefdef_config.macro_layout_files = cell_layouts
 options.lefdef_config.paths_relative_to_cwd = True
 
