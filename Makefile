@@ -121,9 +121,10 @@ include flow/backend.mk
 include signoff/scripts/checks.mk
 
 # whole sign-off: every stage to GDS and the hand-off views, the signoff command, then the
-# project's own checks; every part runs, and the target fails if any of them failed
+# project's own checks; every part runs, and the target fails if any of them failed.
+# SIGNOFF_RECORD=--record renews runs/signoff.csv from this run's figures.
 signoff: gds views
 	status=0; \
-	$(SIGNOFF) --out build/signoff/$(DESIGN) || status=1; \
+	$(SIGNOFF) $(SIGNOFF_RECORD) --out build/signoff/$(DESIGN) || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
 	exit $$status
