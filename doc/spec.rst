@@ -378,10 +378,12 @@ Floorplan
 ---------
 
 The outline follows from a starting utilisation of 46%, defined as the synthesised
-standard-cell area plus the macro area over the core area. With 344,693 um2 of cells
-and 2,276,308 um2 of macros (eight of 683.1 x 416.54 um) the core needs 5.70 mm2,
-which at 3:2 with the long edge north gives a core of 2,923.30 x 1,950.24 um after
-snapping to rows and sites, and a die of 2,934.34 x 1,961.12 um.
+standard-cell area plus the macro area over the core area. The frozen RTL synthesises
+to 47,733 cells with 344,839 um2 of standard-cell area, and the eight macros (683.1 x
+416.54 um each) add 2,276,308 um2, so the core needs 5.70 mm2. At 3:2 with the long
+edge north that gives a core of 2,923.76 x 1,950.24 um after snapping to rows and
+sites (45.97%), and a die of 2,934.80 x 1,961.12 um. This outline is fixed from the
+RTL freeze on (see below), and the flow takes the core size from ``FROZEN_CORE``.
 
 The macros stand in two rows of four, columns west to east in data-flow order, and
 every macro turns its read face (port 1 data, or port 0 data for the snapshot banks)
@@ -413,9 +415,9 @@ toward the channel between the rows.
 
 Across the core a row needs 10 um west of the snapshot macros (their unused port-1
 face carries only tie-offs), 2,732.4 um of macros, at least 40 um in each of the
-three gaps and 20 um at the east edge, so at least 2,890 um. The 2,923.3 um core
-leaves 180.9 um beside the macros, which gives three gaps of 53.34 um and an east
-margin of 20.88 um. Each gap carries about 56 routes (one macro's far-face write data
+three gaps and 20 um at the east edge, so at least 2,890 um. The 2,923.76 um core
+leaves 181.36 um beside the macros, which gives three gaps of 53.34 um and an east
+margin of 21.34 um. Each gap carries about 56 routes (one macro's far-face write data
 and port-0 control, the other's port-1 control), which take 26 um of met2 at its
 0.46 um pitch, so the gaps have margin for met4 straps and buffers.
 
@@ -434,3 +436,14 @@ cells, because the SRAM view has no li1 blockage over the macro. The power grid
 has met1 rails, met4 straps at 27.14 um and met5 straps at 27.2 um, with met5 over
 the macros joined to their met4 supply strips, and the block's supply pins are the
 met5 straps.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``884cb0a``. Its last changes came from the first
+sign-off runs: the job start reads a registered FIFO head and job words are stored
+before their checks (setup), and the register arrays that synthesis took for
+memories are packed (the rtl proof). The frozen netlist has 47,733 cells and 344,839
+um2 of standard-cell area, and the outline above is fixed with it. A later RTL change
+needs a reason from a report, a review or a failing test, and leaves the outline as
+it is.
