@@ -1,7 +1,7 @@
 Cayambe-ACQ integration notes
 =============================
 
-The block is a hard macro of 2,934.34 x 1,961.12 um with its pins on three edges and
+The block is a hard macro of 2,934.80 x 1,961.12 um with its pins on three edges and
 its supply on met5. These notes are for the team that places it in the chip. Ports,
 registers and reset behaviour are in the Cayambe-ACQ interface document.
 

@@ -379,7 +379,7 @@ Floorplan
 
 The outline follows from a starting utilisation of 46%, defined as the synthesised
 standard-cell area plus the macro area over the core area. The frozen RTL synthesises
-to 47,733 cells with 344,839 um2 of standard-cell area, and the eight macros (683.1 x
+to 47,725 standard cells with 344,839 um2 of area, and the eight macros (683.1 x
 416.54 um each) add 2,276,308 um2, so the core needs 5.70 mm2. At 3:2 with the long
 edge north that gives a core of 2,923.76 x 1,950.24 um after snapping to rows and
 sites (45.97%), and a die of 2,934.80 x 1,961.12 um. This outline is fixed from the
@@ -443,7 +443,7 @@ RTL freeze
 The RTL is frozen at commit ``884cb0a``. Its last changes came from the first
 sign-off runs: the job start reads a registered FIFO head and job words are stored
 before their checks (setup), and the register arrays that synthesis took for
-memories are packed (the rtl proof). The frozen netlist has 47,733 cells and 344,839
-um2 of standard-cell area, and the outline above is fixed with it. A later RTL change
+memories are packed (the rtl proof). The frozen netlist has 47,725 standard cells with 344,839
+um2 of area, and the outline above is fixed with it. A later RTL change
 needs a reason from a report, a review or a failing test, and leaves the outline as
 it is.

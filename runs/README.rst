@@ -78,3 +78,13 @@ has a short record beside this file.
      - 0 (router)
      - 467,092
      - 05_registered_job_head.rst
+   * - frozen RTL, make signoff from a clean checkout
+     - 5fd307f
+     - GDS, views, whole signoff run
+     - +0.253
+     - 0
+     - +0.160 (ss), -0.025 (ff, scan paths)
+     - 0
+     - 2 (KLayout deck, npc.2)
+     - 474,301
+     - 06_frozen_signoff.rst

@@ -7,50 +7,69 @@ and reports the strongest cell of each search with its runner-up. It is one flat
 block, `cayambe_acq`, on sky130hd at 78.6432 MHz with eight 512 x 32 SRAMs, driven
 over AHB-Lite and reporting on a 64-bit valid/ready port.
 
-![placed layout](runs/place.png)
+![routed layout](runs/final.png)
 
-The placed design (run 03) at commit `19d5b35`: eight SRAMs in two rows, the lane
-groups and FFT in the channel between them, and the host logic under the north pins.
+The routed design of run 06 (commit `5fd307f`): eight SRAMs in two rows, the lane
+groups, FFT and energy logic in the channel between them, and the host logic under
+the north pins.
 
 ## Targets
 
+Figures are from run 06, `make signoff` from a clean checkout of commit `5fd307f`
+(RTL frozen at `884cb0a`), read from signoff's own report and the project's checks.
+
 | target | limit | measured | from |
 |---|---|---|---|
-| setup at ss_100C_1v60, 5% OCV | WNS >= 0 | -1.86 ns after routing (signoff, extracted); +0.47 ns at placement | runs/04_first_signoff.rst, runs/03_placement.rst |
-| hold at ss and ff | >= 0 | -0.03 ns ss, -0.09 ns ff in func; -3.27 ns in shift (DR-4 exceptions missing) | runs/04_first_signoff.rst |
-| sustained throughput | <= 4,200 cycles a satellite at 32 lanes | 8,193 at 16 lanes = 4,097 normalised | bench `+test=workload`, signoff goal, run 04 |
-| static IR drop | <= 3% per rail | 0.05% (fed over all met5 straps) | run 04 |
-| hold buffers | < 8% of standard-cell area | 0.83% (352 buffers) | run 04, `check_hold_buffers.py` |
-| soon-banned cells at freeze | < 2% of instances | 30 of 51,074 (0.06%) | run 04, `check_banned_cells.py` |
-| starting utilisation | 46% | 45.97% | run 04, `check_outline.py` |
-| outline | 3:2, long edge north | die 2,934.34 x 1,961.12 um | run 04 |
-| cell count | about 38,000 placed | 47,807 synthesised at LANES = 16 | runs/01_first_synthesis.rst |
+| setup at ss_100C_1v60, 5% OCV | WNS >= 0 | +0.253 ns (extracted) | runs/06_frozen_signoff.rst |
+| hold at ss and ff | >= 0 | +0.160 ns ss; -0.025 ns ff on 6 scan-path endpoints | run 06 |
+| sustained throughput | <= 4,200 cycles a satellite at 32 lanes | 8,193 at 16 lanes = 4,097 normalised | bench `+test=workload`, signoff goal, run 06 |
+| static IR drop | <= 3% per rail | 0.05% (fed over all met5 straps) | run 06 |
+| hold buffers | < 8% of standard-cell area | 1.22% (564 buffers) | run 06, `check_hold_buffers.py` |
+| soon-banned cells at freeze | < 2% of instances | 0 of 52,496 | run 06, `check_banned_cells.py` |
+| starting utilisation | 46% | 45.97% | run 06, `check_outline.py` |
+| outline | 3:2, long edge north, fixed at freeze | die 2,934.80 x 1,961.12 um, core 2,923.76 x 1,950.24 um | run 06, `check_outline.py` |
+| cell count | about 38,000 placed | 47,725 synthesised, 54,975 placed at LANES = 16 | run 06, runs/01_first_synthesis.rst |
 | ECO (revised kit) | no banned cells, <= 5% changed | not started | |
-
-Figures of run 04 come from the database built at commit `8c1098d` (see the record
-for the stage scripts it used).
 
 ## Status
 
-Closed: the specification, reference model, full RTL at LANES = 16, the
-self-checking bench (12 runs), coverage and mutants in CI, the flow to GDS, and a
-first whole `signoff` run. In that run lock, design, drc, goals, bench, coverage, mutants,
-gatesim, size, equiv, structure, crossings, grid, antenna, routing, macros,
-parasitics, corners, power, ir, sdc, constrained and exceptions pass, and so do the
-project's own checks (banned cells, hold-buffer area, outline, four-state X-check
-and the scan shift simulation through all eight chains).
+The RTL is frozen at commit `884cb0a`: 47,725 standard cells with 344,839 um2 of
+area, and the outline above, which the floorplan now takes from `FROZEN_CORE`. A
+later RTL change needs a reason from a report, a review or a failing test.
 
-Open, each with its figure in `signoff/pending`: setup and recovery after routing,
-small functional hold misses, shift-mode hold (DR-4), slew on the test-control nets,
-clock port skew and slew, taps and a supply open in the west strip, an RTL proof mismatch on the dump shifter, and the
-record of figures in runs/signoff.csv. The RTL is not frozen, and the ECO for the
-revised kit is not started. Nothing is signed off.
+Closed: the specification, reference model, full RTL at LANES = 16, the
+self-checking bench (12 runs), coverage (in CI) and mutants, the flow from
+synthesis to GDS and hand-off views, and one `make signoff` from a clean checkout
+(run 06). In that run design, size, structure, bench, equiv, crossings, antenna,
+coverage, parasitics, corners, grid, constrained, exceptions, sdc, macros, gatesim,
+routing, power, ir, rtl, mutants, lvs and goals pass, setup and recovery are met at
+every corner in both modes, and so do the project's own checks (banned cells,
+hold-buffer area, outline with the frozen die, four-state X-check and the scan shift
+simulation through all eight chains).
+
+Open, each with its figure in `signoff/pending`: hold at ff on six scan-path
+endpoints (-0.025 ns), acq_clk port-register skew at ss (0.621 ns against 0.5),
+slew on 61 pins (up to 0.93 ns) and two SRAM read outputs over their capacitance
+limit, seven tie cells 27.6 um from a tap beside the upper snapshot bank, and two
+npc.2 DRC markers at and2_0 cells. The clock-tree stage has a balancing step for
+the port skew that was judged at that stage only (0.159 ns there); it came after
+run 06 and is not routed yet. The ECO for the revised kit is not started. Nothing
+is signed off.
 
 Known weaknesses: six mutants survive (three shown equivalent under the interface's
 rules, one that only delays a report after an hresetn in mid-search, two that
-need 32 lanes or an FFT value no 2-bit sample can reach); the LEF abstract, Liberty
-and SPEF hand-off views are not built yet. This is one flat level, so no flat timing
-across a hierarchy is needed.
+need 32 lanes or an FFT value no 2-bit sample can reach). The Liberty views rest on
+the SRAM's typical-only view, derated by 10%, so their SRAM paths are estimates.
+Pin order and sides are checked on the placed database (`flow/check_floorplan.py`,
+in CI and in `make signoff` ahead of the clock trees); the pins never move after the
+floorplan. This is one flat level, so no flat timing across a hierarchy is needed.
+
+## Hand-off views
+
+`make views` (also part of `make signoff`) writes `build/cayambe_acq/views/`: the
+GDS, the abstract LEF, Liberty timing models at ss and ff, each written in a session
+with only its own corner loaded, the netlist, SPEF at ss and ff, the SDC of each mode
+and the north-edge pin order. The integration notes describe them.
 
 ## Required tools
 
@@ -68,7 +87,7 @@ sky130A kit with `sky130_fd_sc_hd` and `sky130_sram_macros` under `$PDK_ROOT`.
 | `tb/` | top-level bench and the SRAM simulation model |
 | `model/` | bit-exact reference model and the case generator |
 | `tests/` | model self-test and the bench's generated cases |
-| `flow/` | synthesis, floorplan, power grid, placement and scan scripts, constraints |
+| `flow/` | synthesis, floorplan, power grid, placement, scan, clock-tree, routing and view scripts, constraints |
 | `signoff/` | sign-off configuration, locked limits, own checks |
 | `runs/` | run table and records |
 
@@ -81,3 +100,8 @@ lock,design,bench,coverage,mutants`, the flow through placement (which fails on 
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply, and holds the placed design to the floorplan and scan targets),
 and `signoff run --early` on the placed database.
+
+`make signoff` rebuilds every result from a clean checkout to GDS and the views,
+then runs `signoff run signoff/cayambe_acq.toml` and the project's own checks
+(`make check-banned check-hold check-outline check-xcheck check-scan`). It takes
+about two hours on 8 threads and runs outside CI.
