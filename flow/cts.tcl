@@ -202,6 +202,70 @@ repair_clock_inverters
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
     -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none
 puts "clock tree synthesis: [expr {[clock seconds] - $start}] s"
+
+# clock balance
+# The builder balanced the gated subtrees against the register tree only coarsely, and the port
+# registers, most of them on the register tree, ended up to 0.35 ns from the mean arrival at ss.
+# Each group of registers that is early by more than half a step gets one buffer a round: a gated
+# group ahead of its gate, an ungated one ahead of its leaf buffer, or ahead of its own clock pin
+# where that buffer drives other clock buffers too. The target is one step before the latest
+# group of the clock.
+# The builder's dummy loads are clock cells with their outputs open.
+proc clock_driver {inst} {
+    if {![regexp {__(clkbuf|clkinv|sdlclkp)} [[$inst getMaster] getName]]} { return 0 }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return 1 }
+    }
+    return 0
+}
+proc balance_point {iterm} {
+    set net [$iterm getNet]
+    set leaf ""
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp sdlclkp $master]} { return [$inst findITerm CLK] }
+        if {![regexp {__clk(buf|inv)_} $master]} break
+        if {$leaf eq ""} {
+            set leaf [$inst findITerm A]
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && [clock_driver [$load getInst]]} { set leaf $iterm }
+            }
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return $leaf
+}
+set step [expr {$::env(CLOCK_BALANCE_STEP) * 1e-9}]
+set_propagated_clock [all_clocks]
+foreach round {1 2 3 4 5 6} {
+    estimate_parasitics -placement
+    set arrivals {}
+    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+        dict for {pin corners} $pins {
+            set point [balance_point [sta::sta_to_db_pin $pin]]
+            if {$point ne ""} { dict lappend arrivals [list $clock $point] [dict get $corners ss] }
+        }
+    }
+    set means [dict map {key times} $arrivals { expr {[tcl::mathop::+ {*}$times] / [llength $times]} }]
+    set latest {}
+    dict for {key mean} $means {
+        set clock [lindex $key 0]
+        if {![dict exists $latest $clock] || $mean > [dict get $latest $clock]} { dict set latest $clock $mean }
+    }
+    set count 0
+    dict for {key mean} $means {
+        lassign $key clock point
+        if {[dict get $latest $clock] - $step - $mean < $step / 2} continue
+        insert_buffer -buffer_cell $::env(CLOCK_BALANCE_BUFFER) -load_pins [sta_pin $point] \
+            -location [microns {*}[db_pin_location $point]] -buffer_name clkbuf_balance -net_name clknet_balance
+        incr count
+    }
+    puts "clock balance, round $round: $count buffers"
+    if {!$count} break
+}
 detailed_placement
 global_connect
 
@@ -269,6 +333,8 @@ foreach iterm [sram_clock_pins] {
         }
     }
     $iterm connect $net
+    # insert_buffer refuses parasitics that an edit of the database has left stale (EST-0104).
+    estimate_parasitics -placement
     insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins [sta_pin $iterm] -location $location \
         -buffer_name clkbuf_sram
     puts "SRAM clock [$inst getName]/[[$iterm getMTerm] getName] beside [$leaf getName], from [$net getName]"
