@@ -25,7 +25,7 @@ proc load_corners {odb} {
         set_wire_rc -clock -layer met4 -corner $corner
     }
     set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-    set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+    set_placement_padding -masters $::env(PADDED_CELLS) -left 1 -right 1
 }
 
 proc default_dont_use {} {

@@ -9,7 +9,7 @@ estimate_parasitics -placement
 buffer_ports
 repair_design
 global_connect
-set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+set_placement_padding -masters $::env(PADDED_CELLS) -left 1 -right 1
 detailed_placement
 check_placement -verbose
 puts "repair and detailed placement: [expr {[clock seconds] - $start}] s"

@@ -20,6 +20,9 @@ SRAM_LIB = $(KIT_BUILD)/$(SRAM)_TT_1p8V_25C.lib
 SRAM_ANTENNA_GATE_AREA = 0.06
 DONT_USE = sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__*dly* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dlclkp_* sky130_fd_sc_hd__sdlclkp_* sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr* sky130_fd_sc_hd__einv* sky130_fd_sc_hd__ebuf* sky130_fd_sc_hd__fa_* sky130_fd_sc_hd__fah* sky130_fd_sc_hd__ha_* sky130_fd_sc_hd__a2111* sky130_fd_sc_hd__o2111*
 TIE_CELL = sky130_fd_sc_hd__conb_1
+# cells kept a site apart from their neighbours, since their implant broke npc.2 beside some
+# cells (conb_1 from the closing notes, and2_0 in run 06's DRC)
+PADDED_CELLS = sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0
 PNR_DONT_USE = sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__*dly* sky130_fd_sc_hd__a2111* sky130_fd_sc_hd__o2111* sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkinv_1
 PORT_DRIVER = sky130_fd_sc_hd__buf_2
 
