@@ -88,3 +88,13 @@ has a short record beside this file.
      - 2 (KLayout deck, npc.2)
      - 474,301
      - 06_frozen_signoff.rst
+   * - clock balance, hold margin 0.15 (trial from run 06's placement)
+     - 6be09c1
+     - GDS, signoff slack, clocks, electrical, placement, routing, antenna, lvs, drc
+     - +0.271
+     - 0
+     - +0.284 (ss), +0.040 (ff)
+     - 0
+     - see record
+     - 479,535
+     - 07_clock_balance_trial.rst

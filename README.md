@@ -51,10 +51,13 @@ Open, each with its figure in `signoff/pending`: hold at ff on six scan-path
 endpoints (-0.025 ns), acq_clk port-register skew at ss (0.621 ns against 0.5),
 slew on 61 pins (up to 0.93 ns) and two SRAM read outputs over their capacitance
 limit, seven tie cells 27.6 um from a tap beside the upper snapshot bank, and two
-npc.2 DRC markers at and2_0 cells. The clock-tree stage has a balancing step for
-the port skew that was judged at that stage only (0.159 ns there); it came after
-run 06 and is not routed yet. The ECO for the revised kit is not started. Nothing
-is signed off.
+npc.2 DRC markers at and2_0 cells. After run 06 the clock-tree stage got a
+balancing step for the port skew, hold repair a 0.15 ns margin, and and2_0 the
+placement padding of conb_1 (commits `c6cfad9` and `6be09c1`). Run 07 ran those
+stages from run 06's placed database: hold then passes at every corner in both
+modes (+0.040 ns at ff) and the port skew falls to 0.546 ns, still over its limit,
+while slew and the SRAM read outputs stay open. `make signoff` has not yet run at
+those commits. The ECO for the revised kit is not started. Nothing is signed off.
 
 Known weaknesses: six mutants survive (three shown equivalent under the interface's
 rules, one that only delays a report after an hresetn in mid-search, two that
