@@ -46,6 +46,9 @@ reported every register clock pin within 0.22 ns of slew at ss. Signoff's lines:
    * - taps
      - 7 cells at 27.6 um
      - the same 7 cells
+   * - DRC (KLayout deck)
+     - 2 npc.2
+     - 2 npc.2
    * - placed cells / cell area
      - 54,975 / 474,301 um2
      - 55,639 / 479,535 um2
@@ -59,3 +62,9 @@ are on long scan and SRAM read-data nets that took antenna diodes after repair, 
 stay open. The taps miss needs a tap at the start of rows whose well neighbour loses
 its taps to the SRAM pin-edge keep-out; a first attempt that added a tap at every
 row start whose first tap lay 27.6 um in put in 666 taps and was not kept.
+
+DRC (the kit's KLayout deck) still found two npc.2 markers, one at the same place as
+in run 06 (1436.66, 803.60) and one new (682.26, 1042.96). In both a decap_12 filler
+abuts the and2_0 on its left, so the padding, which the filler then fills with
+decap, does not cure it. Keeping decap away from and2_0, or leaving and2_0 out of
+synthesis and repair, is the next fix.

@@ -56,7 +56,8 @@ balancing step for the port skew, hold repair a 0.15 ns margin, and and2_0 the
 placement padding of conb_1 (commits `c6cfad9` and `6be09c1`). Run 07 ran those
 stages from run 06's placed database: hold then passes at every corner in both
 modes (+0.040 ns at ff) and the port skew falls to 0.546 ns, still over its limit,
-while slew and the SRAM read outputs stay open. `make signoff` has not yet run at
+while slew, the SRAM read outputs and the two npc.2 markers (decap filler beside
+and2_0, which the padding does not prevent) stay open. `make signoff` has not yet run at
 those commits. The ECO for the revised kit is not started. Nothing is signed off.
 
 Known weaknesses: six mutants survive (three shown equivalent under the interface's
