@@ -118,6 +118,7 @@ early: place
 	$(SIGNOFF) --early $(BUILD)/place.odb --out build/signoff/early
 
 include flow/backend.mk
+include flow/kit.mk
 include signoff/scripts/checks.mk
 
 # whole sign-off: every stage to GDS and the hand-off views, the signoff command, then the
@@ -126,5 +127,6 @@ include signoff/scripts/checks.mk
 signoff: gds views
 	status=0; \
 	$(SIGNOFF) $(SIGNOFF_RECORD) --out build/signoff/$(DESIGN) || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
 	exit $$status

@@ -19,6 +19,8 @@ PORT_BUFFER = sky130_fd_sc_hd__buf_8
 CTS_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
 CTS_BUFFERS = $(addprefix sky130_fd_sc_hd__,clkbuf_4 clkbuf_8 clkbuf_16)
 SRAM_CLOCK_BUFFER = sky130_fd_sc_hd__clkbuf_16
+SRAM_READ_BUFFER = sky130_fd_sc_hd__buf_4
+TAP_REACH = 14
 CLOCK_BALANCE_BUFFER = sky130_fd_sc_hd__clkbuf_4
 CLOCK_BALANCE_STEP = 0.15
 CLOCK_PIN_SLEW = 0.22
@@ -38,18 +40,23 @@ ANTENNA_RATIO_MARGIN = 30
 DECAP_CELLS = $(addprefix sky130_fd_sc_hd__,decap_12 decap_8 decap_6 decap_4 decap_3)
 FILL_CELLS = $(addprefix sky130_fd_sc_hd__,fill_2 fill_1)
 
+# route repair
+PORT_SKEW_TARGET = 0.3
+ROUTE_REPAIR_HOLD_MARGIN = 0.05
+
 # finish
 SDC_SHIFT = flow/constraints/$(DESIGN)_shift.sdc
 
 CTS_SETTINGS = PNR_DONT_USE PADDED_CELLS BANNED_CELLS ROUTE_SIGNAL_LAYERS CLOCK_LAYERS TIE_CELL TAP_CELL MACRO_HALO SRAM_PIN_EDGE_ROWS \
-    RESET_PORTS RESET_BUFFER RESET_LEAF_SINKS PORT_BUFFER CTS_ROOT_BUFFER CTS_BUFFERS SRAM_CLOCK_BUFFER CLOCK_BALANCE_BUFFER CLOCK_BALANCE_STEP CLOCK_PIN_SLEW \
+    RESET_PORTS RESET_BUFFER RESET_LEAF_SINKS PORT_BUFFER CTS_ROOT_BUFFER CTS_BUFFERS SRAM_CLOCK_BUFFER SRAM_READ_BUFFER TAP_REACH CLOCK_BALANCE_BUFFER CLOCK_BALANCE_STEP CLOCK_PIN_SLEW \
     SETUP_MARGIN HOLD_MARGIN HOLD_CELLS HOLD_EXCLUDED_CELLS HOLD_BUFFER_PERCENT
 ROUTE_SETTINGS = $(CTS_SETTINGS) ROUTE_LAYER_ADJUSTMENT SLEW_MARGIN CAP_MARGIN DIODE_CELL ANTENNA_ITERATIONS ANTENNA_RATIO_MARGIN DECAP_CELLS FILL_CELLS
-FINISH_SETTINGS = $(ROUTE_SETTINGS)
+ROUTE_REPAIR_SETTINGS = $(ROUTE_SETTINGS) PORT_SKEW_TARGET ROUTE_REPAIR_HOLD_MARGIN
+FINISH_SETTINGS = $(ROUTE_REPAIR_SETTINGS)
 BACKEND_FILES = flow/corners.tcl flow/layer_rc.tcl flow/load.tcl $(SDC_FUNC) $(LIB_FAST)
 OPENROAD_BACKEND = openroad -no_init -no_splash -threads $(BACKEND_THREADS) -exit
 
-.PHONY: cts route finish gds
+.PHONY: cts route route_repair finish gds
 
 # clock trees and repair
 cts: $(BUILD)/cts.odb
@@ -67,10 +74,19 @@ $(BUILD)/route.odb: $(BUILD)/route.stamp
 	$(call run,$(OPENROAD_BACKEND),flow/route.tcl)
 	$(LOG_CHECK) sta $(LOGS)/route.log
 
+# a repair round on the routed database's extracted parasitics, with an incremental route
+route_repair: $(BUILD)/route_repair.odb
+$(BUILD)/route_repair.stamp: FORCE | $(BUILD)/route.odb
+	$(call stamp,flow/route_repair.tcl flow/extract.tcl $(BACKEND_FILES) $(RC_RULES_SLOW) $(RC_RULES_FAST) $(BUILD)/route.odb,$(ROUTE_REPAIR_SETTINGS))
+$(BUILD)/route_repair.odb: $(BUILD)/route_repair.stamp
+	$(call run,EXTRACT_DB=$(BUILD)/route.odb EXTRACT_PREFIX=$(BUILD)/route $(OPENROAD_BACKEND),flow/extract.tcl)
+	$(call run,$(OPENROAD_BACKEND),flow/route_repair.tcl)
+	$(LOG_CHECK) sta $(LOGS)/route_repair.log
+
 # final database, netlist and extracted timing in both modes
 finish: $(BUILD)/final.odb
-$(BUILD)/finish.stamp: FORCE | $(BUILD)/route.odb
-	$(call stamp,flow/finish.tcl flow/shift_timing.tcl $(BACKEND_FILES) $(SDC_SHIFT) $(RC_RULES_SLOW) $(RC_RULES_FAST) $(BUILD)/route.odb,$(FINISH_SETTINGS))
+$(BUILD)/finish.stamp: FORCE | $(BUILD)/route_repair.odb
+	$(call stamp,flow/finish.tcl flow/shift_timing.tcl $(BACKEND_FILES) $(SDC_SHIFT) $(RC_RULES_SLOW) $(RC_RULES_FAST) $(BUILD)/route_repair.odb,$(FINISH_SETTINGS))
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(BUILD)/finish.stamp
 	$(call run,$(OPENROAD_BACKEND),flow/finish.tcl)
 	$(LOG_CHECK) sta $(LOGS)/finish.log
@@ -113,3 +129,23 @@ $(VIEWS_DIR)/$(DESIGN)_%.sdc: flow/constraints/$(DESIGN)_%.sdc
 $(VIEWS_DIR)/pin_order.txt: $(PIN_ORDER)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
+
+# clock trees on the final extracted layout, for the run record: each mode and corner in a session
+# of its own, on the parasitics that signoff extracted
+CLOCK_REPORTS = $(BUILD)/reports/clocks
+SIGNOFF_PARASITICS = build/signoff/$(DESIGN)/parasitics
+CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+.PHONY: clock-report
+clock-report:
+	@mkdir -p $(CLOCK_REPORTS) $(LOGS)
+	for mode in func shift; do for corner in $(CORNERS); do \
+	    echo "clock report $$mode $$corner"; \
+	    DATABASE=$(BUILD)/final.odb SPEF=$(SIGNOFF_PARASITICS)/$$corner.spef CORNER=$$corner MODE=$$mode \
+	    SDC=flow/constraints/$(DESIGN)_$$mode.sdc LIBERTY=$(SC_DIR)/lib/sky130_fd_sc_hd__$$corner.lib \
+	    REPORT=$(CLOCK_REPORTS)/$${mode}_$$corner.rpt $(OPENROAD_BACKEND) flow/clock_report.tcl \
+	        > $(LOGS)/clock_report_$${mode}_$$corner.log 2>&1 || { tail -25 $(LOGS)/clock_report_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	python3 flow/clock_report.py $(addprefix $(CLOCK_REPORTS)/,$(foreach mode,func shift,$(foreach corner,$(CORNERS),$(mode)_$(corner).rpt))) \
+	    > $(CLOCK_REPORTS)/summary.txt
+	cat $(CLOCK_REPORTS)/summary.txt

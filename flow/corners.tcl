@@ -43,19 +43,6 @@ proc sram_clock_pins {} {
     return $pins
 }
 
-# The read data of SRAM port N is captured by the wrapper's portN_read_data registers.
-proc capture_registers {iterm} {
-    set inst [$iterm getInst]
-    set wrapper [string range [$inst getName] 0 end-[string length ".macro"]]
-    set port [string index [[$iterm getMTerm] getName] end]
-    set found {}
-    foreach register [get_cells -quiet "${wrapper}.port${port}_read_data*"] {
-        set clock_pin [get_pins -quiet -of_objects $register -filter "is_clock"]
-        if {[llength $clock_pin]} { lappend found [lindex $clock_pin 0] }
-    }
-    return $found
-}
-
 # hold repair with delay cells and plain buffers only
 proc repair_hold {margin} {
     set_dont_use $::env(HOLD_EXCLUDED_CELLS)
@@ -145,4 +132,153 @@ proc report_stage {stage} {
     close $file
     report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports/${stage}_paths.rpt
     report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports/${stage}_hold_paths.rpt
+}
+proc is_buffer {inst} {
+    regexp {__(buf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$} [[$inst getMaster] getName]
+}
+proc db_pin_location {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list $x $y]
+}
+proc sta_pin {iterm} { sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+proc microns {x y} {
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    return [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+}
+proc port_location {bterm} {
+    set box [$bterm getBBox]
+    return [microns [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# clock tree walks
+# The builder's dummy loads are clock cells with their outputs open.
+proc clock_driver {inst} {
+    if {![regexp {__(clkbuf|clkinv|sdlclkp)} [[$inst getMaster] getName]]} { return 0 }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return 1 }
+    }
+    return 0
+}
+proc balance_point {iterm} {
+    set net [$iterm getNet]
+    set leaf ""
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp sdlclkp $master]} { return [$inst findITerm CLK] }
+        if {![regexp {__clk(buf|inv)_} $master]} break
+        if {$leaf eq ""} {
+            set leaf [$inst findITerm A]
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && [clock_driver [$load getInst]]} { set leaf $iterm }
+            }
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return $leaf
+}
+
+# Clock pins of the registers on paths from input ports (resets included) or to output ports
+proc port_clock_pins {} {
+    set pins {}
+    foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 \
+                          -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        lappend pins [[$path_end path] pin]
+    }
+    foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+                          -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        lappend pins [[[$path_end path] start_path] pin]
+    }
+    set clock_pins {}
+    foreach pin $pins {
+        if {[$pin is_top_level_port]} continue
+        foreach clock_pin [get_pins -quiet -of_objects [$pin instance] -filter "is_clock"] {
+            dict set clock_pins [get_full_name $clock_pin] $clock_pin
+        }
+    }
+    return [dict values $clock_pins]
+}
+
+# filler
+# A decap filler that abuts a padded cell broke npc.2 beside and2_0 in run 07, so the decap on
+# either side of a padded cell is swapped for plain filler of the same width.
+proc place_filler {} {
+    filler_placement [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
+    set block [ord::get_db_block]
+    set ends {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $::env(DECAP_CELLS)} continue
+        set box [$inst getBBox]
+        dict set ends [list [$box xMax] [$box yMin]] $inst
+        dict set ends [list [$box xMin] [$box yMin]] $inst
+    }
+    set fills [lsort -command {apply {{a b} {expr {[$b getWidth] - [$a getWidth]}}}} \
+        [lmap name $::env(FILL_CELLS) {[ord::get_db] findMaster $name}]]
+    set swapped 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $::env(PADDED_CELLS)} continue
+        set box [$inst getBBox]
+        foreach edge [list [$box xMin] [$box xMax]] {
+            set key [list $edge [$box yMin]]
+            if {![dict exists $ends $key]} continue
+            set decap [dict get $ends $key]
+            set decap_box [$decap getBBox]
+            set x [$decap_box xMin]
+            set y [$decap_box yMin]
+            set width [expr {[$decap_box xMax] - $x}]
+            set orient [$decap getOrient]
+            set name [$decap getName]
+            dict unset ends [list $x $y]
+            dict unset ends [list [$decap_box xMax] $y]
+            odb::dbInst_destroy $decap
+            set part 0
+            foreach master $fills {
+                while {$width >= [$master getWidth]} {
+                    set fill [odb::dbInst_create $block $master ${name}_fill_$part]
+                    $fill setOrient $orient
+                    $fill setLocation $x $y
+                    $fill setPlacementStatus PLACED
+                    set x [expr {$x + [$master getWidth]}]
+                    set width [expr {$width - [$master getWidth]}]
+                    incr part
+                }
+            }
+            if {$width} { error "decap $name beside [$inst getName]: [expr {$width / 1000.0}] um left unfilled" }
+            incr swapped
+        }
+    }
+    global_connect
+    puts "filler: $swapped decap cells beside padded cells swapped for plain filler"
+}
+
+# detailed route, then diodes for the nets that still break an antenna rule, in room made by
+# taking the filler out; the diodes are legalised before the filler goes back, since
+# repair_antennas put one against a tie cell's padding
+proc route_with_antennas {report} {
+    set route_args [list -output_drc $report -verbose 1]
+    set start [clock seconds]
+    detailed_route {*}$route_args
+    puts "detailed route: [expr {[clock seconds] - $start}] s"
+    for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+        remove_fillers
+        repair_antennas $::env(DIODE_CELL) -iterations 1 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+        detailed_placement
+        check_placement -verbose
+        place_filler
+        detailed_route {*}$route_args
+    }
+    set markers 0
+    if {[file exists $report]} {
+        set file [open $report]
+        set markers [regexp -all -line {^\s*violation type} [read $file]]
+        close $file
+    }
+    return $markers
 }

@@ -63,33 +63,77 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM pin edges: [llength $keep_outs] keep-outs, $taps taps taken out"
 
+# Taps beside the keep-outs
+# A row that shares a well with a row inside a keep-out has lost half of tapcell's checkerboard,
+# and its first tap can lie 28 um in. Each stretch of a row that is further than the tap reach
+# from every tap along one of its wells gets a tap at its start.
+# the stretches of a row outside the keep-outs
+proc open_stretches {box} {
+    set stretches [list [list [$box xMin] [$box xMax]]]
+    foreach area $::keep_outs {
+        lassign $area x1 y1 x2 y2
+        if {$y2 <= [$box yMin] || $y1 >= [$box yMax]} continue
+        set cut {}
+        foreach stretch $stretches {
+            lassign $stretch a b
+            if {$x1 > $a} { lappend cut [list $a [expr {min($b, $x1)}]] }
+            if {$x2 < $b} { lappend cut [list [expr {max($a, $x2)}] $b] }
+        }
+        set stretches [lmap stretch $cut { if {[lindex $stretch 1] <= [lindex $stretch 0]} continue; set stretch }]
+    }
+    return $stretches
+}
+set tap_master [[ord::get_db] findMaster $::env(TAP_CELL)]
+set tap_width [$tap_master getWidth]
+set reach [expr {round($::env(TAP_REACH) * 1000)}]
+set tap_spans {}
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $tap_master} continue
+    set box [$inst getBBox]
+    dict lappend tap_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set added 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [$box yMin]
+    set site_width [[$row getSite] getWidth]
+    set origin [lindex [$row getOrigin] 0]
+    foreach stretch [open_stretches $box] {
+        lassign $stretch start end
+        foreach neighbour [list [expr {$y + $row_height}] [expr {$y - $row_height}]] {
+            while 1 {
+                set spans {}
+                foreach level [list $y $neighbour] {
+                    if {[dict exists $tap_spans $level]} { lappend spans {*}[dict get $tap_spans $level] }
+                }
+                set covered $start
+                foreach span [lsort -integer -index 0 $spans] {
+                    lassign $span x1 x2
+                    if {$x2 + $reach < $covered} continue
+                    if {$x1 - $reach > $covered} break
+                    set covered [expr {max($covered, $x2 + $reach)}]
+                }
+                if {$covered >= $end} break
+                set x [expr {$origin + (($covered - $origin + $site_width - 1) / $site_width) * $site_width}]
+                set x [expr {max($start, min($x, $end - $tap_width))}]
+                set tap [odb::dbInst_create $block $tap_master tap_keep_out_$added]
+                $tap setOrient [$row getOrient]
+                $tap setLocation $x $y
+                $tap setPlacementStatus FIRM
+                dict lappend tap_spans $y [list $x [expr {$x + $tap_width}]]
+                incr added
+            }
+        }
+    }
+}
+puts "taps beside the keep-outs: $added"
+
 # reset trees
 # Repair after placement strung each reset port's net into a chain of slew buffers, and the far
 # end of the acq_rst_n chain missed recovery. The chain goes, and a tree of equal depth replaces
 # it, so that every reset pin sees about the same delay. Its nets and buffers are named after
 # the port, apart from each other: a buffer and a net of one name made the SPEF reader take the
 # net's nodes for the buffer's pins, and the tree lost its wire load.
-proc is_buffer {inst} {
-    regexp {__(buf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$} [[$inst getMaster] getName]
-}
-proc db_pin_location {iterm} {
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-        set box [[$iterm getInst] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    return [list $x $y]
-}
-proc sta_pin {iterm} { sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
-proc microns {x y} {
-    set units [[ord::get_db_tech] getDbUnitsPerMicron]
-    return [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
-}
-proc port_location {bterm} {
-    set box [$bterm getBBox]
-    return [microns [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 
 # Splits {iterm x y} items in two along their wider side, and each half again.
 proc quarters {items} {
@@ -177,6 +221,33 @@ puts "held ports buffered: [dict keys $held]"
 global_connect
 detailed_placement
 
+# SRAM read data
+# Antenna diodes on the long read-data wires took four SRAM outputs over the view's load limit
+# in run 07. Each output that is read now drives one buffer beside its pin, and the buffer
+# drives the rest of the net. The buffers are kept out of repair, which would otherwise merge
+# or move them.
+set read_buffers {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(SRAM)} continue
+    foreach iterm [$inst getITerms] {
+        if {![regexp {^dout[01]} [[$iterm getMTerm] getName]]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        set loads [lmap load [$net getITerms] { if {$load eq $iterm} continue; sta_pin $load }]
+        insert_buffer -buffer_cell $::env(SRAM_READ_BUFFER) -load_pins $loads \
+            -location [microns {*}[db_pin_location $iterm]] -buffer_name sram_read_buffer -net_name sram_read
+        foreach load [[$iterm getNet] getITerms] {
+            if {$load ne $iterm} { lappend read_buffers [$load getInst] }
+        }
+    }
+}
+global_connect
+foreach buffer $read_buffers {
+    $buffer setDoNotTouch 1
+}
+puts "SRAM read buffers: [llength $read_buffers]"
+detailed_placement
+
 # SRAM read ports and their capture registers, while the macros are still clocked
 estimate_parasitics -placement
 set capture {}
@@ -210,34 +281,6 @@ puts "clock tree synthesis: [expr {[clock seconds] - $start}] s"
 # group ahead of its gate, an ungated one ahead of its leaf buffer, or ahead of its own clock pin
 # where that buffer drives other clock buffers too. The target is one step before the latest
 # group of the clock.
-# The builder's dummy loads are clock cells with their outputs open.
-proc clock_driver {inst} {
-    if {![regexp {__(clkbuf|clkinv|sdlclkp)} [[$inst getMaster] getName]]} { return 0 }
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return 1 }
-    }
-    return 0
-}
-proc balance_point {iterm} {
-    set net [$iterm getNet]
-    set leaf ""
-    while {$net ne "NULL"} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} break
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[regexp sdlclkp $master]} { return [$inst findITerm CLK] }
-        if {![regexp {__clk(buf|inv)_} $master]} break
-        if {$leaf eq ""} {
-            set leaf [$inst findITerm A]
-            foreach load [$net getITerms] {
-                if {[$load isInputSignal] && [clock_driver [$load getInst]]} { set leaf $iterm }
-            }
-        }
-        set net [[$inst findITerm A] getNet]
-    }
-    return $leaf
-}
 set step [expr {$::env(CLOCK_BALANCE_STEP) * 1e-9}]
 set_propagated_clock [all_clocks]
 foreach round {1 2 3 4 5 6} {
@@ -411,16 +454,7 @@ estimate_parasitics -placement
 report_stage cts
 report_cts -out_file $build/reports/cts_tree.rpt
 set registers [::clock_arrival::latencies [::clock_arrival::macros]]
-set port_registers {}
-foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 \
-                      -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    lappend port_registers [[$path_end path] pin]
-}
-foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
-                      -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    lappend port_registers [[[$path_end path] start_path] pin]
-}
-proc clock_pin {pin} { get_pins -of_objects [$pin instance] -filter "is_clock" }
+set port_pins [port_clock_pins]
 set file [open $build/reports/cts_clock.rpt w]
 foreach output [list stdout $file] {
     puts $output [format "%-8s %-6s %8s %8s %8s %8s %12s" clock corner sinks min_ns max_ns mean_ns port_skew_ns]
@@ -431,7 +465,7 @@ dict for {clock pins} $registers {
         dict for {pin corners} $pins { lappend times [dict get $corners $corner] }
         set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
         set worst 0.0
-        foreach pin [lsort -unique [lmap pin $port_registers {clock_pin $pin}]] {
+        foreach pin $port_pins {
             if {[dict exists $pins $pin $corner]} {
                 set worst [expr {max($worst, abs([dict get $pins $pin $corner] - $mean))}]
             }

@@ -38,35 +38,11 @@ puts "antenna repair: [expr {[clock seconds] - $start}] s"
 
 # Decap and filler go in ahead of detailed routing, so that the decap's li1 never meets a
 # routed wire. The filler closes the gaps that no decap fits.
-set filler [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
-filler_placement $filler
-global_connect
+place_filler
 check_supply_pins
 
 # detailed route
-set route_args [list -output_drc $reports/route_drc.rpt -verbose 1]
-set start [clock seconds]
-detailed_route {*}$route_args
-puts "detailed route: [expr {[clock seconds] - $start}] s"
-
-# Nets that still break an antenna rule get a diode in room made by taking the decap out. The
-# diodes are legalised before the filler goes back, since repair_antennas put one against a
-# tie cell's padding.
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-    remove_fillers
-    repair_antennas $::env(DIODE_CELL) -iterations 1 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
-    detailed_placement
-    check_placement -verbose
-    filler_placement $filler
-    global_connect
-    detailed_route {*}$route_args
-}
-set markers 0
-if {[file exists $reports/route_drc.rpt]} {
-    set file [open $reports/route_drc.rpt]
-    set markers [regexp -all -line {^\s*violation type} [read $file]]
-    close $file
-}
+set markers [route_with_antennas $reports/route_drc.rpt]
 puts "detailed route: $markers DRC markers, [check_antennas -report_file $reports/route_antennas.rpt] antenna nets"
 check_supply_pins
 write_db $build/route.odb

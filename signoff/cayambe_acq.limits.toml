@@ -82,3 +82,19 @@ input_ns = [0.0, 33.0]
 figure = "satellite_cycles_at_32_lanes"
 value = "bench_satellite_cycles * bench_lanes / 32"
 max = 4200
+
+# outline fixed at RTL freeze: 46% starting utilisation, 3:2, long edge north
+[[goal]]
+figure = "die_area_um2"
+min = 5755000
+max = 5756000
+
+[[goal]]
+figure = "die_width_um"
+min = 2934.7
+max = 2934.9
+
+[[goal]]
+figure = "die_height_um"
+min = 1961.0
+max = 1961.2

@@ -1,0 +1,186 @@
+# Post-route round on extracted parasitics: port-register clock arrivals, slew and load, hold,
+# and an incremental route of what changed
+source flow/corners.tcl
+load_corners $build/route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+foreach corner {ss ff} {
+    read_spef -corner $corner $build/route_$corner.spef
+}
+set reports $build/reports
+set block [ord::get_db_block]
+report_stage route_extracted
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# placement and connections before the round
+remove_fillers
+proc pin_names {net} {
+    lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+}
+set placed {}
+foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
+}
+set connected {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} { dict set connected [$net getName] [pin_names $net] }
+}
+global_route -start_incremental
+
+# port-register clock arrivals
+# The tree stage balanced the clock on estimated wires, and routing moved the ungated register
+# tree later than the gated subtrees. A group of port registers more than the target from its
+# clock's mean at ss loses, if late, the balance buffers nearest to it, and gains, if early,
+# buffers ahead of its balance point, as long as every port register of the group stays within
+# the target.
+proc balance_buffers {iterm} {
+    set found {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {![regexp {__(clkbuf|clkinv|sdlclkp)_} [[$inst getMaster] getName]]} break
+        if {[string match clkbuf_balance* [$inst getName]]} { lappend found $inst }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} { set input [$inst findITerm CLK] }
+        set net [$input getNet]
+    }
+    return $found
+}
+proc stage_delay {inst} {
+    set times {}
+    foreach name {A X} {
+        set pin [sta::find_pin "[$inst getName]/$name"]
+        set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        lappend times [dict get [lindex [dict values $found] 0] ss]
+    }
+    return [expr {[lindex $times 1] - [lindex $times 0]}]
+}
+proc bypass {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+set target [expr {$::env(PORT_SKEW_TARGET) * 1e-9}]
+set step [expr {$::env(CLOCK_BALANCE_STEP) * 1e-9}]
+set registers [::clock_arrival::latencies [::clock_arrival::macros]]
+set port_pins [port_clock_pins]
+set late {}
+set early {}
+set delays {}
+dict for {clock pins} $registers {
+    set times {}
+    dict for {pin corners} $pins { lappend times [dict get $corners ss] }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    foreach pin $port_pins {
+        if {![dict exists $pins $pin]} continue
+        set offset [expr {[dict get $pins $pin ss] - $mean}]
+        set iterm [sta::sta_to_db_pin $pin]
+        set buffers [balance_buffers $iterm]
+        if {[llength $buffers]} {
+            foreach buffer $buffers { dict set delays [$buffer getName] [stage_delay $buffer] }
+            dict lappend late [lmap buffer $buffers {$buffer getName}] $offset
+        }
+        set point [balance_point $iterm]
+        if {$point ne ""} { dict lappend early [list [[$point getInst] getName] [[$point getMTerm] getName]] $offset }
+    }
+}
+set removed 0
+dict for {buffers offsets} $late {
+    set latest [tcl::mathfunc::max {*}$offsets]
+    set earliest [tcl::mathfunc::min {*}$offsets]
+    foreach name $buffers {
+        if {$latest <= $target} break
+        set delay [dict get $delays $name]
+        if {$earliest - $delay < -$target} break
+        set buffer [$block findInst $name]
+        if {$buffer eq "NULL"} continue
+        bypass $buffer
+        set latest [expr {$latest - $delay}]
+        set earliest [expr {$earliest - $delay}]
+        incr removed
+    }
+}
+set added 0
+dict for {point offsets} $early {
+    lassign $point name pin_name
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set point [$inst findITerm $pin_name]
+    set latest [tcl::mathfunc::max {*}$offsets]
+    set earliest [tcl::mathfunc::min {*}$offsets]
+    while {$earliest < -$target && $latest + $step <= $target} {
+        insert_buffer -buffer_cell $::env(CLOCK_BALANCE_BUFFER) -load_pins [sta_pin $point] \
+            -location [microns {*}[db_pin_location $point]] -buffer_name clkbuf_balance -net_name clknet_balance
+        set latest [expr {$latest + $step}]
+        set earliest [expr {$earliest + $step}]
+        incr added
+    }
+}
+puts "port-register clock balance: $removed balance buffers taken out, $added put in"
+
+# slew, load and hold
+repair_design_unheld [held_ports] -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_hold $::env(ROUTE_REPAIR_HOLD_MARGIN)
+if {[sta::worst_slack_cmd max] < 0} {
+    repair_timing -setup -setup_margin 0 -skip_last_gasp
+}
+
+# Only new and resized cells move in legalisation.
+set statuses {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed $name]} continue
+    lassign [dict get $placed $name] master x y status
+    if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq [list $x $y]} {
+        dict set statuses $name $status
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+dict for {name status} $statuses {
+    [$block findInst $name] setPlacementStatus $status
+}
+check_placement -verbose
+global_connect
+
+# nets whose cells changed or moved lose their wires
+set touched {}
+foreach inst [$block getInsts] {
+    if {[dict exists $statuses [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { dict set touched [[$iterm getNet] getName] 1 }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $connected $name] || [dict get $connected $name] ne [pin_names $net]} { dict set touched $name 1 }
+}
+set rewired 0
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rewired
+    }
+}
+puts "route repair: [expr {[llength [$block getInsts]] - [dict size $statuses]}] cells new, resized or moved, [dict size $touched] nets touched, $rewired unrouted"
+global_route -end_incremental -congestion_report_file $reports/route_repair_congestion.rpt
+
+# filler and the incremental detailed route
+place_filler
+check_supply_pins
+set markers [route_with_antennas $reports/route_repair_drc.rpt]
+puts "route repair: $markers DRC markers, [check_antennas -report_file $reports/route_repair_antennas.rpt] antenna nets"
+check_supply_pins
+write_db $build/route_repair.odb
