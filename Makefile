@@ -16,7 +16,7 @@ LOG_CHECK = python3 flow/check_log.py
 # run a stage script with its output in the stage's log, and show the end of it on failure
 define run
 	@echo "$(1) -> $(LOGS)/$(basename $(notdir $(2))).log"
-	@$(1) $(2) > $(LOGS)/$(basename $(notdir $(2))).log 2>&1 || { tail -25 $(LOGS)/$(basename $(notdir $(2))).log; exit 1; }
+	@STAGE=$(basename $(notdir $(2))) $(1) $(2) > $(LOGS)/$(basename $(notdir $(2))).log 2>&1 || { tail -25 $(LOGS)/$(basename $(notdir $(2))).log; exit 1; }
 endef
 
 .PHONY: all ci model function early signoff kit synth floorplan pdn place check clean FORCE

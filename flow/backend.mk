@@ -7,6 +7,7 @@ SRAM_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
 KLAYOUT_TECH = $(PDK_ROOT)/sky130A/libs.tech/klayout/tech
 RC_RULES_SLOW = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 RC_RULES_FAST = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+LAYER_RC = flow/layer_rc.tcl
 BANNED_CELLS = $(addprefix sky130_fd_sc_hd__,a2111* o2111* dlymetal6s* clkbuf_1 clkinv_1)
 BACKEND_THREADS = 8
 ROUTE_SIGNAL_LAYERS = met1-met4
@@ -41,8 +42,10 @@ DECAP_CELLS = $(addprefix sky130_fd_sc_hd__,decap_12 decap_8 decap_6 decap_4 dec
 FILL_CELLS = $(addprefix sky130_fd_sc_hd__,fill_2 fill_1)
 
 # route repair
+ROUTE_REPAIR_INPUT = $(BUILD)/route.odb
 PORT_SKEW_TARGET = 0.3
 ROUTE_REPAIR_HOLD_MARGIN = 0.05
+ROUTE_REPAIR_SETUP_MARGIN = 0
 
 # finish
 SDC_SHIFT = flow/constraints/$(DESIGN)_shift.sdc
@@ -51,9 +54,9 @@ CTS_SETTINGS = PNR_DONT_USE PADDED_CELLS BANNED_CELLS ROUTE_SIGNAL_LAYERS CLOCK_
     RESET_PORTS RESET_BUFFER RESET_LEAF_SINKS PORT_BUFFER CTS_ROOT_BUFFER CTS_BUFFERS SRAM_CLOCK_BUFFER SRAM_READ_BUFFER TAP_REACH CLOCK_BALANCE_BUFFER CLOCK_BALANCE_STEP CLOCK_PIN_SLEW \
     SETUP_MARGIN HOLD_MARGIN HOLD_CELLS HOLD_EXCLUDED_CELLS HOLD_BUFFER_PERCENT
 ROUTE_SETTINGS = $(CTS_SETTINGS) ROUTE_LAYER_ADJUSTMENT SLEW_MARGIN CAP_MARGIN DIODE_CELL ANTENNA_ITERATIONS ANTENNA_RATIO_MARGIN DECAP_CELLS FILL_CELLS
-ROUTE_REPAIR_SETTINGS = $(ROUTE_SETTINGS) PORT_SKEW_TARGET ROUTE_REPAIR_HOLD_MARGIN
+ROUTE_REPAIR_SETTINGS = $(ROUTE_SETTINGS) ROUTE_REPAIR_INPUT PORT_SKEW_TARGET ROUTE_REPAIR_HOLD_MARGIN ROUTE_REPAIR_SETUP_MARGIN
 FINISH_SETTINGS = $(ROUTE_REPAIR_SETTINGS)
-BACKEND_FILES = flow/corners.tcl flow/layer_rc.tcl flow/load.tcl $(SDC_FUNC) $(LIB_FAST)
+BACKEND_FILES = flow/corners.tcl $(LAYER_RC) flow/load.tcl $(SDC_FUNC) $(LIB_FAST)
 OPENROAD_BACKEND = openroad -no_init -no_splash -threads $(BACKEND_THREADS) -exit
 
 .PHONY: cts route route_repair finish gds
@@ -76,10 +79,10 @@ $(BUILD)/route.odb: $(BUILD)/route.stamp
 
 # a repair round on the routed database's extracted parasitics, with an incremental route
 route_repair: $(BUILD)/route_repair.odb
-$(BUILD)/route_repair.stamp: FORCE | $(BUILD)/route.odb
-	$(call stamp,flow/route_repair.tcl flow/extract.tcl $(BACKEND_FILES) $(RC_RULES_SLOW) $(RC_RULES_FAST) $(BUILD)/route.odb,$(ROUTE_REPAIR_SETTINGS))
+$(BUILD)/route_repair.stamp: FORCE | $(ROUTE_REPAIR_INPUT)
+	$(call stamp,flow/route_repair.tcl flow/extract.tcl $(BACKEND_FILES) $(RC_RULES_SLOW) $(RC_RULES_FAST) $(ROUTE_REPAIR_INPUT),$(ROUTE_REPAIR_SETTINGS))
 $(BUILD)/route_repair.odb: $(BUILD)/route_repair.stamp
-	$(call run,EXTRACT_DB=$(BUILD)/route.odb EXTRACT_PREFIX=$(BUILD)/route $(OPENROAD_BACKEND),flow/extract.tcl)
+	$(call run,EXTRACT_DB=$(ROUTE_REPAIR_INPUT) EXTRACT_PREFIX=$(BUILD)/route $(OPENROAD_BACKEND),flow/extract.tcl)
 	$(call run,$(OPENROAD_BACKEND),flow/route_repair.tcl)
 	$(LOG_CHECK) sta $(LOGS)/route_repair.log
 

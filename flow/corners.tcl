@@ -19,7 +19,7 @@ proc load_corners {odb} {
     # Signals are routed on met1 and up, because li1 (12.8 ohm a square) made a 30 um wire cost
     # a nanosecond, and the SRAM LEF leaves li1 free over the macro, where the SRAM layout has
     # its own.
-    source flow/layer_rc.tcl
+    source $::env(LAYER_RC)
     foreach corner {ss ff} {
         set_wire_rc -signal -layer met2 -corner $corner
         set_wire_rc -clock -layer met4 -corner $corner
@@ -258,13 +258,51 @@ proc place_filler {} {
     puts "filler: $swapped decap cells beside padded cells swapped for plain filler"
 }
 
+# detailed route that starts again when a pin has no access point (DRT-1231)
+# On a routed database the router stopped so on pins of nets that the round had not touched.
+# Those nets lose their wires and the route starts again; a second stop reroutes every signal
+# net on the guides that it has.
+proc detailed_route_again {route_args} {
+    set log $::env(LOGS)/$::env(STAGE).log
+    for {set attempt 1} {1} {incr attempt} {
+        set start [file size $log]
+        if {![catch {detailed_route {*}$route_args} message]} return
+        if {$attempt == 3 || ![regexp {DRT-1231} $message]} { error $message }
+        set file [open $log]
+        seek $file $start
+        set text [read $file]
+        close $file
+        set block [ord::get_db_block]
+        set nets {}
+        foreach {- pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+            set slash [string last / $pin]
+            set inst [$block findInst [string range $pin 0 $slash-1]]
+            if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} [string range $pin 0 $slash-1]]] }
+            if {$inst eq "NULL"} { error "no instance for $pin" }
+            set net [[$inst findITerm [string range $pin $slash+1 end]] getNet]
+            if {$net ne "NULL"} { lappend nets $net }
+        }
+        if {$attempt == 2 || ![llength $nets]} {
+            set nets [lmap net [$block getNets] { if {[$net isSpecial]} continue; set net }]
+        }
+        set count 0
+        foreach net $nets {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr count
+            }
+        }
+        puts "detailed route stopped on pin access, attempt $attempt: $count nets unrouted"
+    }
+}
+
 # detailed route, then diodes for the nets that still break an antenna rule, in room made by
 # taking the filler out; the diodes are legalised before the filler goes back, since
 # repair_antennas put one against a tie cell's padding
 proc route_with_antennas {report} {
     set route_args [list -output_drc $report -verbose 1]
     set start [clock seconds]
-    detailed_route {*}$route_args
+    detailed_route_again $route_args
     puts "detailed route: [expr {[clock seconds] - $start}] s"
     for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
         remove_fillers
@@ -272,7 +310,7 @@ proc route_with_antennas {report} {
         detailed_placement
         check_placement -verbose
         place_filler
-        detailed_route {*}$route_args
+        detailed_route_again $route_args
     }
     set markers 0
     if {[file exists $report]} {

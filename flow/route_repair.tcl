@@ -1,7 +1,7 @@
 # Post-route round on extracted parasitics: port-register clock arrivals, slew and load, hold,
 # and an incremental route of what changed
 source flow/corners.tcl
-load_corners $build/route.odb
+load_corners $::env(ROUTE_REPAIR_INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 foreach corner {ss ff} {
@@ -28,6 +28,37 @@ foreach net [$block getNets] {
     if {![$net isSpecial]} { dict set connected [$net getName] [pin_names $net] }
 }
 global_route -start_incremental
+
+# banned cells
+# A cell that the kit bans takes the next allowed drive strength of its own family.
+proc is_banned {name} {
+    foreach pattern $::env(BANNED_CELLS) {
+        if {[string match $pattern $name]} { return 1 }
+    }
+    return 0
+}
+set swapped 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![is_banned [$master getName]]} continue
+    if {![regexp {^(.*)_(\d+)$} [$master getName] -> family drive]} { error "[$master getName]: no drive strength in the name" }
+    set choice ""
+    set choice_drive 0
+    foreach lib [[ord::get_db] getLibs] {
+        foreach candidate [$lib getMasters] {
+            if {![regexp {^(.*)_(\d+)$} [$candidate getName] -> other strength] || $other ne $family} continue
+            if {[is_banned [$candidate getName]] || $strength < $drive} continue
+            if {$choice eq "" || $strength < $choice_drive} {
+                set choice $candidate
+                set choice_drive $strength
+            }
+        }
+    }
+    if {$choice eq ""} { error "[$inst getName]: the kit bans [$master getName] and allows no other drive strength of it" }
+    $inst swapMaster $choice
+    incr swapped
+}
+puts "banned cells swapped: $swapped"
 
 # port-register clock arrivals
 # The tree stage balanced the clock on estimated wires, and routing moved the ungated register
@@ -131,8 +162,8 @@ puts "port-register clock balance: $removed balance buffers taken out, $added pu
 # slew, load and hold
 repair_design_unheld [held_ports] -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_hold $::env(ROUTE_REPAIR_HOLD_MARGIN)
-if {[sta::worst_slack_cmd max] < 0} {
-    repair_timing -setup -setup_margin 0 -skip_last_gasp
+if {[sta::worst_slack_cmd max] < $::env(ROUTE_REPAIR_SETUP_MARGIN) * 1e-9} {
+    repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) -skip_last_gasp
 }
 
 # Only new and resized cells move in legalisation.
