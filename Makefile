@@ -105,7 +105,10 @@ clean:
 SIGNOFF = signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES)
 SIGNOFF_CORES = 8
 
-ci: model function place early
+# The three parts run side by side, four threads each, and the ECO configuration's lock after them.
+ci:
+	$(MAKE) --no-print-directory -j 3 -O model function early SIGNOFF_CORES=4 THREADS=4
+	signoff run signoff/$(DESIGN)_eco.toml --only lock --out build/signoff/eco_lock
 
 model:
 	python3 tests/test_model.py
@@ -119,14 +122,18 @@ early: place
 
 include flow/backend.mk
 include flow/kit.mk
+include flow/views.mk
+include flow/eco.mk
 include signoff/scripts/checks.mk
 
-# whole sign-off: every stage to GDS and the hand-off views, the signoff command, then the
-# project's own checks; every part runs, and the target fails if any of them failed.
+# whole sign-off: every stage to GDS and the hand-off views, the signoff command, the clock report
+# and the project's own checks, then the same for the revised-kit ECO level; every part runs, and
+# the target fails if any of them failed.
 # SIGNOFF_RECORD=--record renews runs/signoff.csv from this run's figures.
 signoff: gds views
 	status=0; \
 	$(SIGNOFF) $(SIGNOFF_RECORD) --out build/signoff/$(DESIGN) || status=1; \
-	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory clock-report sram-report || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status

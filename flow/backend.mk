@@ -104,35 +104,6 @@ $(BUILD)/final.gds: $(BUILD)/gds.stamp
 	$(PYTHON_EXE) flow/stream_gds.py $(BUILD)/final.def $@ $(BUILD)/final.png > $(LOGS)/stream_gds.log 2>&1 \
 	    || { tail -25 $(LOGS)/stream_gds.log; exit 1; }
 
-# hand-off views: GDS, abstract LEF, Liberty at both corners, netlist, SPEF, SDC and pin order
-VIEWS_DIR = $(BUILD)/views
-VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef _ss.lib _ff.lib .v _ss.spef _ff.spef _func.sdc _shift.sdc) \
-    $(VIEWS_DIR)/pin_order.txt
-
-.PHONY: views
-views: $(VIEW_FILES)
-$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN)_ss.lib &: flow/views.tcl $(BUILD)/final.odb
-	@mkdir -p $(VIEWS_DIR)
-	VIEW_CORNER=ss $(OPENROAD_BACKEND) flow/views.tcl > $(LOGS)/views_ss.log 2>&1 || { tail -25 $(LOGS)/views_ss.log; exit 1; }
-$(VIEWS_DIR)/$(DESIGN)_ff.lib: flow/views.tcl $(BUILD)/final.odb
-	@mkdir -p $(VIEWS_DIR)
-	VIEW_CORNER=ff $(OPENROAD_BACKEND) flow/views.tcl > $(LOGS)/views_ff.log 2>&1 || { tail -25 $(LOGS)/views_ff.log; exit 1; }
-$(VIEWS_DIR)/$(DESIGN).gds: $(BUILD)/final.gds
-	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
-$(VIEWS_DIR)/$(DESIGN).v: $(BUILD)/final.v
-	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
-$(VIEWS_DIR)/$(DESIGN)_%.spef: $(BUILD)/final.odb
-	@mkdir -p $(VIEWS_DIR)
-	cp $(BUILD)/final_$*.spef $@
-$(VIEWS_DIR)/$(DESIGN)_%.sdc: flow/constraints/$(DESIGN)_%.sdc
-	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
-$(VIEWS_DIR)/pin_order.txt: $(PIN_ORDER)
-	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
-
 # clock trees on the final extracted layout, for the run record: each mode and corner in a session
 # of its own, on the parasitics that signoff extracted
 CLOCK_REPORTS = $(BUILD)/reports/clocks
@@ -152,3 +123,12 @@ clock-report:
 	python3 flow/clock_report.py $(addprefix $(CLOCK_REPORTS)/,$(foreach mode,func shift,$(foreach corner,$(CORNERS),$(mode)_$(corner).rpt))) \
 	    > $(CLOCK_REPORTS)/summary.txt
 	cat $(CLOCK_REPORTS)/summary.txt
+
+# SRAM read outputs on the final extracted layout at ss: load and half-cycle read slack
+.PHONY: sram-report
+sram-report:
+	@mkdir -p $(BUILD)/reports $(LOGS)
+	DATABASE=$(BUILD)/final.odb SPEF=$(SIGNOFF_PARASITICS)/ss_100C_1v60.spef SDC=$(SDC_FUNC) LIBERTY=$(LIB_SLOW) \
+	    REPORT=$(BUILD)/reports/sram_reads.rpt $(OPENROAD_BACKEND) flow/sram_reads.tcl > $(LOGS)/sram_reads.log 2>&1 \
+	    || { tail -25 $(LOGS)/sram_reads.log; exit 1; }
+	tail -1 $(BUILD)/reports/sram_reads.rpt

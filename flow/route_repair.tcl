@@ -10,6 +10,13 @@ foreach corner {ss ff} {
 set reports $build/reports
 set block [ord::get_db_block]
 report_stage route_extracted
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set electrical [sta::redirect_string_end]
+set file [open $reports/route_extracted_electrical.rpt w]
+puts $file $electrical
+close $file
+puts "electrical misses before the round: [regexp -all -line {\(VIOLATED\)} $electrical]"
 foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENT) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -184,7 +191,7 @@ dict for {name status} $statuses {
 check_placement -verbose
 global_connect
 
-# nets whose cells changed or moved lose their wires
+# nets whose cells changed or moved
 set touched {}
 foreach inst [$block getInsts] {
     if {[dict exists $statuses [$inst getName]]} continue
@@ -197,15 +204,16 @@ foreach net [$block getNets] {
     set name [$net getName]
     if {![dict exists $connected $name] || [dict get $connected $name] ne [pin_names $net]} { dict set touched $name 1 }
 }
+# Every signal net is routed again on its guides: with the untouched wires kept, the router
+# left 1,352 shorts against them on met1 in a trial on run 07's database.
 set rewired 0
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr rewired
     }
 }
-puts "route repair: [expr {[llength [$block getInsts]] - [dict size $statuses]}] cells new, resized or moved, [dict size $touched] nets touched, $rewired unrouted"
+puts "route repair: [expr {[llength [$block getInsts]] - [dict size $statuses]}] cells new, resized or moved, [dict size $touched] nets touched, $rewired nets to route again"
 global_route -end_incremental -congestion_report_file $reports/route_repair_congestion.rpt
 
 # filler and the incremental detailed route

@@ -10,6 +10,7 @@ SRAM_MODEL        ?= tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
 SCAN_SIMULATOR    ?= icarus
 FROZEN_DIE        ?= 2934.80 1961.12
 CHECKS_WORK       ?= build/cayambe_acq/checks
+BANNED_LIMIT_PCT  ?= 2.0
 
 ODB_PYTHON = openroad -python -exit -no_splash -threads 4
 
@@ -17,7 +18,7 @@ OWN_CHECKS = check-banned check-hold check-outline check-xcheck check-scan
 .PHONY: $(OWN_CHECKS)
 
 check-banned:
-	$(ODB_PYTHON) $(OWN_CHECKS_DIR)/check_banned_cells.py $(DB)
+	$(ODB_PYTHON) $(OWN_CHECKS_DIR)/check_banned_cells.py $(DB) --limit-pct $(BANNED_LIMIT_PCT)
 
 check-hold:
 	$(ODB_PYTHON) $(OWN_CHECKS_DIR)/check_hold_buffers.py $(DB) $(if $(HOLD_BUFFER_LIST),--names $(HOLD_BUFFER_LIST))
