@@ -98,3 +98,13 @@ has a short record beside this file.
      - see record
      - 479,535
      - 07_clock_balance_trial.rst
+   * - route repair on run 07's routed database (trial)
+     - 0719051
+     - route repair with an incremental route
+     - +0.271 before the round
+     - 0
+     - +0.040 (ff) before the round
+     - 0
+     - 1,642 (router, shorts against kept wires)
+     - see record
+     - 08_route_repair_trial.rst
