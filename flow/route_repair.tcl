@@ -204,8 +204,11 @@ foreach net [$block getNets] {
     set name [$net getName]
     if {![dict exists $connected $name] || [dict get $connected $name] ne [pin_names $net]} { dict set touched $name 1 }
 }
+global_route -end_incremental -congestion_report_file $reports/route_repair_congestion.rpt
+
 # Every signal net is routed again on its guides: with the untouched wires kept, the router
-# left 1,352 shorts against them on met1 in a trial on run 07's database.
+# left 1,352 shorts against them on met1 in a trial on run 07's database. The wires go after
+# the incremental global route, which gave up on congestion (GRT-0232) with every net unrouted.
 set rewired 0
 foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -214,9 +217,8 @@ foreach net [$block getNets] {
     }
 }
 puts "route repair: [expr {[llength [$block getInsts]] - [dict size $statuses]}] cells new, resized or moved, [dict size $touched] nets touched, $rewired nets to route again"
-global_route -end_incremental -congestion_report_file $reports/route_repair_congestion.rpt
 
-# filler and the incremental detailed route
+# filler and the detailed route
 place_filler
 check_supply_pins
 set markers [route_with_antennas $reports/route_repair_drc.rpt]
