@@ -46,6 +46,7 @@ ROUTE_REPAIR_INPUT = $(BUILD)/route.odb
 PORT_SKEW_TARGET = 0.3
 ROUTE_REPAIR_HOLD_MARGIN = 0.05
 ROUTE_REPAIR_SETUP_MARGIN = 0
+CLOCK_NET_SLEW = 0.6
 
 # finish
 SDC_SHIFT = flow/constraints/$(DESIGN)_shift.sdc
@@ -55,11 +56,12 @@ CTS_SETTINGS = PNR_DONT_USE PADDED_CELLS BANNED_CELLS ROUTE_SIGNAL_LAYERS CLOCK_
     SETUP_MARGIN HOLD_MARGIN HOLD_CELLS HOLD_EXCLUDED_CELLS HOLD_BUFFER_PERCENT
 ROUTE_SETTINGS = $(CTS_SETTINGS) ROUTE_LAYER_ADJUSTMENT SLEW_MARGIN CAP_MARGIN DIODE_CELL ANTENNA_ITERATIONS ANTENNA_RATIO_MARGIN DECAP_CELLS FILL_CELLS
 ROUTE_REPAIR_SETTINGS = $(ROUTE_SETTINGS) ROUTE_REPAIR_INPUT PORT_SKEW_TARGET ROUTE_REPAIR_HOLD_MARGIN ROUTE_REPAIR_SETUP_MARGIN
-FINISH_SETTINGS = $(ROUTE_REPAIR_SETTINGS)
+ROUTE_FIX_SETTINGS = $(ROUTE_REPAIR_SETTINGS) CLOCK_NET_SLEW
+FINISH_SETTINGS = $(ROUTE_FIX_SETTINGS)
 BACKEND_FILES = flow/corners.tcl $(LAYER_RC) flow/load.tcl $(SDC_FUNC) $(LIB_FAST)
 OPENROAD_BACKEND = openroad -no_init -no_splash -threads $(BACKEND_THREADS) -exit
 
-.PHONY: cts route route_repair finish gds
+.PHONY: cts route route_repair route_fix finish gds
 
 # clock trees and repair
 cts: $(BUILD)/cts.odb
@@ -86,10 +88,19 @@ $(BUILD)/route_repair.odb: $(BUILD)/route_repair.stamp
 	$(call run,$(OPENROAD_BACKEND),flow/route_repair.tcl)
 	$(LOG_CHECK) sta $(LOGS)/route_repair.log
 
+# a second round on the repaired route's extracted parasitics
+route_fix: $(BUILD)/route_fix.odb
+$(BUILD)/route_fix.stamp: FORCE | $(BUILD)/route_repair.odb
+	$(call stamp,flow/route_fix.tcl flow/extract.tcl $(BACKEND_FILES) $(RC_RULES_SLOW) $(RC_RULES_FAST) $(BUILD)/route_repair.odb,$(ROUTE_FIX_SETTINGS))
+$(BUILD)/route_fix.odb: $(BUILD)/route_fix.stamp
+	$(call run,EXTRACT_DB=$(BUILD)/route_repair.odb EXTRACT_PREFIX=$(BUILD)/route_repair $(OPENROAD_BACKEND),flow/extract.tcl)
+	$(call run,$(OPENROAD_BACKEND),flow/route_fix.tcl)
+	$(LOG_CHECK) sta $(LOGS)/route_fix.log
+
 # final database, netlist and extracted timing in both modes
 finish: $(BUILD)/final.odb
-$(BUILD)/finish.stamp: FORCE | $(BUILD)/route_repair.odb
-	$(call stamp,flow/finish.tcl flow/shift_timing.tcl $(BACKEND_FILES) $(SDC_SHIFT) $(RC_RULES_SLOW) $(RC_RULES_FAST) $(BUILD)/route_repair.odb,$(FINISH_SETTINGS))
+$(BUILD)/finish.stamp: FORCE | $(BUILD)/route_fix.odb
+	$(call stamp,flow/finish.tcl flow/shift_timing.tcl $(BACKEND_FILES) $(SDC_SHIFT) $(RC_RULES_SLOW) $(RC_RULES_FAST) $(BUILD)/route_fix.odb,$(FINISH_SETTINGS))
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(BUILD)/finish.stamp
 	$(call run,$(OPENROAD_BACKEND),flow/finish.tcl)
 	$(LOG_CHECK) sta $(LOGS)/finish.log

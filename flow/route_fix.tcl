@@ -1,0 +1,139 @@
+# Second post-route round, on the extracted parasitics of the repaired route: overloaded clock
+# drivers get a twin, slew and load are repaired again, and every signal net is routed again
+source flow/corners.tcl
+load_corners $build/route_repair.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+foreach corner {ss ff} {
+    read_spef -corner $corner $build/route_repair_$corner.spef
+}
+set reports $build/reports
+set block [ord::get_db_block]
+report_stage route_repaired
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set electrical [sta::redirect_string_end]
+set file [open $reports/route_repaired_electrical.rpt w]
+puts $file $electrical
+close $file
+puts "electrical misses before the round: [regexp -all -line {\(VIOLATED\)} $electrical]"
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# placement before the round
+remove_fillers
+set placed {}
+foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
+}
+global_route -start_incremental
+
+# Halves of {iterm x y} items along their wider side
+proc halves {items} {
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $items]
+    set middle [expr {[llength $sorted] / 2}]
+    return [list [lrange $sorted 0 $middle-1] [lrange $sorted $middle end]]
+}
+
+# clock drivers
+# A level-3 net of the register tree drives about 28 leaf and SRAM clock buffers across 1,150 um,
+# and its clkbuf_16 gave an edge of 0.81 ns in run 09, which repair leaves alone on a clock. Such
+# a driver gets a twin beside it on the same input, and the twin takes the half of the loads
+# that lies further from it, so that no clock buffer is added in series.
+proc edge_time {iterm} {
+    set vertex [lindex [[sta_pin $iterm] vertices] 0]
+    return [expr {max([$vertex slew rise max], [$vertex slew fall max])}]
+}
+sta::worst_slack_cmd max
+set limit [expr {$::env(CLOCK_NET_SLEW) * 1e-9}]
+set overloaded {}
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {__clk(buf|inv)_} [[[$driver getInst] getMaster] getName]]
+        || ![sta::is_clock [sta_pin $driver]]} continue
+    set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+    set slowest [edge_time $driver]
+    foreach load $loads { set slowest [expr {max($slowest, [edge_time $load])}] }
+    if {$slowest > $limit && [llength $loads] > 1} { lappend overloaded $net $driver $loads }
+}
+set twins 0
+foreach {net driver loads} $overloaded {
+    set inst [$driver getInst]
+    lassign [db_pin_location $driver] x y
+    set items [lmap iterm $loads {list $iterm {*}[db_pin_location $iterm]}]
+    set far {}
+    set distance -1
+    foreach half [halves $items] {
+        set cx [expr {[tcl::mathop::+ {*}[lmap item $half {lindex $item 1}]] / [llength $half]}]
+        set cy [expr {[tcl::mathop::+ {*}[lmap item $half {lindex $item 2}]] / [llength $half]}]
+        if {abs($cx - $x) + abs($cy - $y) > $distance} {
+            set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+            set far $half
+        }
+    }
+    set twin [odb::dbInst_create $block [$inst getMaster] clkbuf_twin_$twins]
+    $twin setOrient [$inst getOrient]
+    $twin setLocation {*}[$inst getLocation]
+    $twin setPlacementStatus PLACED
+    [$twin findITerm A] connect [[$inst findITerm A] getNet]
+    set twin_net [odb::dbNet_create $block clknet_twin_$twins]
+    $twin_net setSigType CLOCK
+    [$twin findITerm [[$driver getMTerm] getName]] connect $twin_net
+    foreach item $far {
+        set iterm [lindex $item 0]
+        $iterm disconnect
+        $iterm connect $twin_net
+    }
+    incr twins
+}
+puts "clock drivers twinned: $twins"
+
+
+# slew and load
+# The nets that repair adds have no extracted parasitics, and in run 09 a buf_1 that it had put
+# in drove 520 um at 1.93 ns. A second pass on placement estimates catches such nets.
+repair_design_unheld [held_ports] -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+estimate_parasitics -placement
+repair_design_unheld [held_ports] -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_hold $::env(ROUTE_REPAIR_HOLD_MARGIN)
+
+# Only new and resized cells move in legalisation.
+set statuses {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed $name]} continue
+    lassign [dict get $placed $name] master x y status
+    if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq [list $x $y]} {
+        dict set statuses $name $status
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+dict for {name status} $statuses {
+    [$block findInst $name] setPlacementStatus $status
+}
+check_placement -verbose
+global_connect
+global_route -end_incremental -congestion_report_file $reports/route_fix_congestion.rpt
+
+# Every signal net is routed again on its guides, as in the first round.
+set rewired 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rewired
+    }
+}
+puts "route fix: [expr {[llength [$block getInsts]] - [dict size $statuses]}] cells new, resized or moved, $rewired nets to route again"
+
+# filler and the detailed route
+place_filler
+check_supply_pins
+set markers [route_with_antennas $reports/route_fix_drc.rpt]
+puts "route fix: $markers DRC markers, [check_antennas -report_file $reports/route_fix_antennas.rpt] antenna nets"
+check_supply_pins
+write_db $build/route_fix.odb
