@@ -19,7 +19,7 @@ define run
 	@STAGE=$(basename $(notdir $(2))) $(1) $(2) > $(LOGS)/$(basename $(notdir $(2))).log 2>&1 || { tail -25 $(LOGS)/$(basename $(notdir $(2))).log; exit 1; }
 endef
 
-.PHONY: all ci model function early signoff kit synth floorplan pdn place check clean FORCE
+.PHONY: all ci model function early signoff signoff-frozen kit synth floorplan pdn place check clean FORCE
 all: place
 
 # continuous integration: the flow through placement, with its checks
@@ -126,14 +126,19 @@ include flow/views.mk
 include flow/eco.mk
 include signoff/scripts/checks.mk
 
-# whole sign-off: every stage to GDS and the hand-off views, the signoff command, the clock report
-# and the project's own checks, then the same for the revised-kit ECO level; every part runs, and
-# the target fails if any of them failed.
-# SIGNOFF_RECORD=--record renews runs/signoff.csv from this run's figures.
-signoff: gds views
+# sign-off of the frozen level: every stage to GDS and the hand-off views, the signoff command,
+# the clock and SRAM read reports and the project's own checks; every part runs, and the target
+# fails if any of them failed. SIGNOFF_RECORD=--record renews runs/signoff.csv from the figures.
+signoff-frozen: gds views
 	status=0; \
 	$(SIGNOFF) $(SIGNOFF_RECORD) --out build/signoff/$(DESIGN) || status=1; \
 	$(MAKE) --no-print-directory clock-report sram-report || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
+	exit $$status
+
+# whole sign-off: the frozen level, then the revised-kit ECO level built on it
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-frozen || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
