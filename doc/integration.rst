@@ -24,8 +24,9 @@ Timing
 ------
 
 Every port is budgeted against the mean arrival of its clock at the registers
-behind it, as the block's SDC states with ``at_mean_arrival``. The budgets left
-outside the block are:
+behind it. The hand-off SDC states this with ``-reference_pin`` on the register of each
+clock whose arrival lies nearest that mean in the routed block. The budgets left outside
+the block are:
 
 .. list-table::
    :header-rows: 1
@@ -69,7 +70,17 @@ Views
 -----
 
 ``make views`` builds the hand-off views in ``build/cayambe_acq/views``: the GDS, the
-abstract LEF, Liberty timing models at ss and ff (each written in a session with
-only its own corner loaded), the netlist, SPEF at both corners, the SDC of each mode
-and the north-edge pin order. The Liberty models are estimates in one respect: the
-SRAMs have only a typical view, which the SDC derates by 10% at both corners.
+abstract LEF, Liberty timing models at ss and ff (each written in a session with only
+its own corner loaded), the netlist, SPEF at both corners, the SDC of each mode and the
+north-edge pin order. The SDC stands alone: clocks, uncertainties, derates, drivers,
+loads, port budgets and exceptions are written as values, each exception with its
+reason, and the flow reads each SDC back in a bare OpenSTA session on the views. The
+LEF covers li1 to met4 with obstructions cut back around the signal pins, and gives the
+met5 straps as the ``VPWR`` and ``VGND`` pins. The Liberty models are estimates in one
+respect: the SRAMs have only a typical view, which the SDC derates by 10% at both
+corners.
+
+The views of record come from the frozen level (run 10), which is not yet signed off.
+The revised-kit ECO level will write the same set under ``build/cayambe_acq_eco/views``,
+with the Liberty and SPEF under the revised extraction rules. The static IR drop of the
+frozen level is 0.05% per rail with the grid fed over all its met5 straps.

@@ -108,3 +108,23 @@ has a short record beside this file.
      - 1,642 (router, shorts against kept wires)
      - see record
      - 08_route_repair_trial.rst
+   * - post-route repair, make signoff from a clean checkout
+     - 0719051, resumed at 0aca762
+     - GDS, views, whole signoff run, own checks
+     - +0.398
+     - 0
+     - +0.318 (ss), +0.061 (ff)
+     - 0
+     - 0 (KLayout deck)
+     - 481,458
+     - 09_closure_signoff.rst
+   * - route fix, make signoff-frozen
+     - 94ad415 (round), bb9947a (sign-off)
+     - GDS, views, whole signoff run, own checks
+     - +0.347
+     - 0
+     - +0.400 (ss), +0.071 (ff)
+     - 0
+     - 0 (KLayout deck)
+     - 482,039
+     - 10_route_fix_signoff.rst

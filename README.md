@@ -9,71 +9,82 @@ over AHB-Lite and reporting on a 64-bit valid/ready port.
 
 ![routed layout](runs/final.png)
 
-The routed design of run 06 (commit `5fd307f`): eight SRAMs in two rows, the lane
+The routed design of run 10 (commit `bb9947a`): eight SRAMs in two rows, the lane
 groups, FFT and energy logic in the channel between them, and the host logic under
 the north pins.
 
 ## Targets
 
-Figures are from run 06, `make signoff` from a clean checkout of commit `5fd307f`
-(RTL frozen at `884cb0a`), read from signoff's own report and the project's checks.
+Figures are from run 10, `make signoff-frozen SIGNOFF_RECORD=--record` at commit
+`bb9947a` in a clone made at `0719051` with the locked files beside it (RTL frozen at
+`884cb0a`), read from signoff's own report and the project's checks. The clone was
+updated by pulls at the post-route stages, and no earlier stage's inputs changed
+(runs/09_closure_signoff.rst, runs/10_route_fix_signoff.rst).
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup at ss_100C_1v60, 5% OCV | WNS >= 0 | +0.253 ns (extracted) | runs/06_frozen_signoff.rst |
-| hold at ss and ff | >= 0 | +0.160 ns ss; -0.025 ns ff on 6 scan-path endpoints | run 06 |
-| sustained throughput | <= 4,200 cycles a satellite at 32 lanes | 8,193 at 16 lanes = 4,097 normalised | bench `+test=workload`, signoff goal, run 06 |
-| static IR drop | <= 3% per rail | 0.05% (fed over all met5 straps) | run 06 |
-| hold buffers | < 8% of standard-cell area | 1.22% (564 buffers) | run 06, `check_hold_buffers.py` |
-| soon-banned cells at freeze | < 2% of instances | 0 of 52,496 | run 06, `check_banned_cells.py` |
-| starting utilisation | 46% | 45.97% | run 06, `check_outline.py` |
-| outline | 3:2, long edge north, fixed at freeze | die 2,934.80 x 1,961.12 um, core 2,923.76 x 1,950.24 um | run 06, `check_outline.py` |
-| cell count | about 38,000 placed | 47,725 synthesised, 54,975 placed at LANES = 16 | run 06, runs/01_first_synthesis.rst |
-| ECO (revised kit) | no banned cells, <= 5% changed | not started | |
+| setup at every corner, both modes, 5% OCV | WNS >= 0 | +0.347 ns at ss (extracted), +15.8 ns in shift | run 10 |
+| hold at every corner, both modes | >= 0 | +0.400 ns ss, +0.149 ns tt, +0.071 ns ff | run 10 |
+| acq_clk port registers | within 0.5 ns of the mean | 0.343 ns at ss | run 10, signoff clocks |
+| slew and load | 0.75 ns, Liberty loads | 2 SRAM address pins at 0.88 and 0.85 ns (open) | run 10, signoff electrical |
+| SRAM read outputs | <= 27.56 fF | largest 8.2 fF; worst half-cycle read slack +3.295 ns | run 10, `make sram-report` |
+| DRC, LVS, antennas | clean | clean (KLayout deck, Netgen, router) | run 10 |
+| sustained throughput | <= 4,200 cycles a satellite at 32 lanes | 8,193 at 16 lanes = 4,097 normalised | bench `+test=workload`, signoff goal, run 10 |
+| static IR drop | <= 3% per rail | 0.05% (fed over all met5 straps) | run 10 |
+| hold buffers | < 8% of standard-cell area | 2.09% (982 buffers) | run 10, `check_hold_buffers.py` |
+| soon-banned cells | < 2% of instances | 0 of 53,278 | run 10, `check_banned_cells.py` |
+| starting utilisation | 46% | 45.97% | run 10, `check_outline.py` |
+| outline | 3:2, long edge north, fixed at freeze | die 2,934.80 x 1,961.12 um, core 2,923.76 x 1,950.24 um | run 10, `check_outline.py`, signoff goals |
+| cell count | about 38,000 placed | 47,725 synthesised, 55,906 placed at LANES = 16 | run 10, runs/01_first_synthesis.rst |
+| ECO (revised kit) | every limit, no banned cell, <= 5% changed | flow written, not yet run to the end | runs/09_closure_signoff.rst |
 
 ## Status
 
+The frozen design is not signed off. Its last sign-off (run 10) is SIGNOFF OPEN: 28
+checks pass, and only electrical stays open, on two address inputs of
+`backend.u_grid.macro[0]` whose slew is 0.88 and 0.85 ns at ss against 0.75 ns. One
+`buf_16` drives each of those address nets across the 700 um between two grid SRAMs, with
+antenna diodes at both ends, so the slew is set by the wire and repair cannot resize it
+away. A buffer beside each SRAM's address pins, put in before antenna repair, is the
+next step.
+
 The RTL is frozen at commit `884cb0a`: 47,725 standard cells with 344,839 um2 of
-area, and the outline above, which the floorplan now takes from `FROZEN_CORE`. A
-later RTL change needs a reason from a report, a review or a failing test.
+area, and the outline above, which the floorplan takes from `FROZEN_CORE`.
 
-Closed: the specification, reference model, full RTL at LANES = 16, the
-self-checking bench (12 runs), coverage (in CI) and mutants, the flow from
-synthesis to GDS and hand-off views, and one `make signoff` from a clean checkout
-(run 06). In that run design, size, structure, bench, equiv, crossings, antenna,
-coverage, parasitics, corners, grid, constrained, exceptions, sdc, macros, gatesim,
-routing, power, ir, rtl, mutants, lvs and goals pass, setup and recovery are met at
-every corner in both modes, and so do the project's own checks (banned cells,
-hold-buffer area, outline with the frozen die, four-state X-check and the scan shift
-simulation through all eight chains).
+Closed in runs 09 and 10: hold at every corner in both modes, the acq_clk port-register
+skew (a balance step on extracted parasitics after routing), the taps beside the SRAM
+keep-outs, the npc.2 markers (decap beside and2_0 or conb_1 is now plain filler), the SRAM
+read outputs (a buffer beside each), slew and load everywhere else (two post-route repair
+rounds, overloaded clock drivers twinned), DRC, LVS, antennas and `lock`, with every own
+check passing. Timed under the revised kit's extraction rules, run 09's routed design
+keeps +0.149 ns of setup at ss (runs/09_closure_signoff.rst).
 
-Open, each with its figure in `signoff/pending`: hold at ff on six scan-path
-endpoints (-0.025 ns), acq_clk port-register skew at ss (0.621 ns against 0.5),
-slew on 61 pins (up to 0.93 ns) and two SRAM read outputs over their capacitance
-limit, seven tie cells 27.6 um from a tap beside the upper snapshot bank, and two
-npc.2 DRC markers at and2_0 cells. After run 06 the clock-tree stage got a
-balancing step for the port skew, hold repair a 0.15 ns margin, and and2_0 the
-placement padding of conb_1 (commits `c6cfad9` and `6be09c1`). Run 07 ran those
-stages from run 06's placed database: hold then passes at every corner in both
-modes (+0.040 ns at ff) and the port skew falls to 0.546 ns, still over its limit,
-while slew, the SRAM read outputs and the two npc.2 markers (decap filler beside
-and2_0, which the padding does not prevent) stay open. `make signoff` has not yet run at
-those commits. The ECO for the revised kit is not started. Nothing is signed off.
+Open: the two SRAM address pins (in `signoff/pending`), and the revised-kit ECO. The ECO
+level (`make eco`, `signoff/cayambe_acq_eco.toml` with its `[frozen]` table) is written
+and its first round ran on a copy of run 09's database before it was stopped for time;
+no ECO database, sign-off or release has been made. Its `[frozen]` table has no `except`
+list yet and its changed-instance goal is not written, since neither can be set before an
+ECO run shows which cells move.
 
 Known weaknesses: six mutants survive (three shown equivalent under the interface's
 rules, one that only delays a report after an hresetn in mid-search, two that
 need 32 lanes or an FFT value no 2-bit sample can reach). The Liberty views rest on
-the SRAM's typical-only view, derated by 10%, so their SRAM paths are estimates.
-Pin order and sides are checked on the placed database (`flow/check_floorplan.py`,
-in CI and in `make signoff` ahead of the clock trees); the pins never move after the
-floorplan. This is one flat level, so no flat timing across a hierarchy is needed.
+the SRAM's typical-only view, derated by 10%, so their SRAM paths are estimates. The two
+post-route rounds share their placement and routing steps as copied code in
+`flow/route_repair.tcl` and `flow/route_fix.tcl`. Each round routes every signal net
+again, since an incremental detailed route left shorts against the kept wires
+(runs/08_route_repair_trial.rst).
 
 ## Hand-off views
 
 `make views` (also part of `make signoff`) writes `build/cayambe_acq/views/`: the
-GDS, the abstract LEF, Liberty timing models at ss and ff, each written in a session
-with only its own corner loaded, the netlist, SPEF at ss and ff, the SDC of each mode
-and the north-edge pin order. The integration notes describe them.
+GDS, the abstract LEF (signal pins, obstructions on li1 to met4 cut around the pins, the
+met5 straps as supply pins), Liberty timing models at ss and ff, each written in a
+session with only its own corner loaded, the netlist, SPEF at ss and ff, a stand-alone
+SDC of each mode with every value resolved and the reasons of the exceptions kept, and
+the north-edge pin order. It then reads each SDC in a bare `sta` session on the views
+alone, and the LEF in OpenROAD and the GDS in KLayout (`views_read.txt`). Run 10 built
+and read them. The integration notes describe them.
 
 ## Required tools
 
@@ -105,7 +116,10 @@ unconstrained endpoint, a constraint that matches nothing, an illegal macro or a
 unconnected supply, and holds the placed design to the floorplan and scan targets),
 and `signoff run --early` on the placed database.
 
-`make signoff` rebuilds every result from a clean checkout to GDS and the views,
-then runs `signoff run signoff/cayambe_acq.toml` and the project's own checks
-(`make check-banned check-hold check-outline check-xcheck check-scan`). It takes
-about two hours on 8 threads and runs outside CI.
+`make signoff-frozen` rebuilds every result of the frozen level from a clean checkout
+to GDS and the views, then runs `signoff run signoff/cayambe_acq.toml`, the clock and
+SRAM read reports (`make clock-report sram-report`) and the project's own checks (`make
+check-banned check-hold check-outline check-xcheck check-scan`). It takes about three
+hours on 8 threads. `make signoff` runs it and then the same for the revised-kit ECO
+level (`make eco-signoff`); both run outside CI. CI (`.ci/run`) passed from a fresh clone
+with an empty HOME at `0aca762` in 779 s.
