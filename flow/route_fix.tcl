@@ -1,5 +1,6 @@
 # Second post-route round, on the extracted parasitics of the repaired route: overloaded clock
-# drivers get a twin, slew and load are repaired again, and every signal net is routed again
+# drivers get a twin, slow SRAM inputs a buffer beside the pin, slew and load are repaired
+# again, and every signal net is routed again
 source flow/corners.tcl
 load_corners $build/route_repair.odb
 set ::clock_tree_built 1
@@ -91,6 +92,47 @@ foreach {net driver loads} $overloaded {
     incr twins
 }
 puts "clock drivers twinned: $twins"
+
+# SRAM inputs
+# In run 10 two grid SRAM address pins saw edges of 0.88 and 0.85 ns at ss (limit 0.75): one
+# buf_16 drives each net 700 um to two SRAMs, with antenna diodes at both ends, and the edge is
+# set by the wire, which repair can only resize the driver of. An SRAM input whose edge on the
+# extracted route is slower than SRAM_INPUT_SLEW gets a buffer beside its pin, so that the pin
+# sees a short net; the long wire then ends at the buffer's input, whose limit is twice the
+# pin's. The SRAM inputs had 7.5 ns of setup and 0.9 ns of hold slack or more in run 10.
+sta::worst_slack_cmd max
+set limit [expr {$::env(SRAM_INPUT_SLEW) * 1e-9}]
+set slow_inputs {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(SRAM)} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [regexp {^clk} [[$iterm getMTerm] getName]]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
+        if {[edge_time $iterm] > $limit} { lappend slow_inputs $iterm }
+    }
+}
+set input_buffers {}
+# A buffer on one pin of a shared net can bring the net's other pins under the limit.
+foreach iterm $slow_inputs {
+    set edge [edge_time $iterm]
+    if {$edge <= $limit} continue
+    insert_buffer -buffer_cell $::env(SRAM_INPUT_BUFFER) -load_pins [sta_pin $iterm] \
+        -location [microns {*}[db_pin_location $iterm]] -buffer_name sram_input_buffer -net_name sram_input
+    set buffer [[$iterm getNet] getFirstOutput]
+    if {$buffer eq "NULL" || [[[$buffer getInst] getMaster] getName] ne $::env(SRAM_INPUT_BUFFER)} {
+        error "no buffer ahead of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    lappend input_buffers [$buffer getInst]
+    puts [format "SRAM input %s/%s: edge %.3f ns, buffered by %s" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] [expr {$edge * 1e9}] [[$buffer getInst] getName]]
+}
+# Repair leaves the buffers alone; global_connect skips cells that are kept from it, so it goes first.
+global_connect
+foreach buffer $input_buffers {
+    $buffer setDoNotTouch 1
+}
+puts "SRAM input buffers: [llength $input_buffers]"
 
 
 # slew and load
