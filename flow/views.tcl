@@ -15,8 +15,20 @@ read_liberty $::env(SRAM_LIB)
 read_db $build/final.odb
 read_spef $build/final_$corner.spef
 
+# write_timing_model adds the input ports' driving cell into every arc from them, the clock
+# port's too, which would show the chip a clock-to-output later than the block's and hide hold
+# misses at the top. The model is written from the functional SDC without its driving cells.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
+set file [open $::env(SDC_FUNC)]
+set sdc [read $file]
+close $file
+set drivers [regsub -all -line {^set_driving_cell .*$} $sdc {} sdc]
+if {$drivers == 0} { error "no set_driving_cell in $::env(SDC_FUNC)" }
+set model_sdc $build/views_model_$corner.sdc
+set file [open $model_sdc w]
+puts $file $sdc
+close $file
+read_sdc $model_sdc
 
 file mkdir $views
 write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) $views/$::env(DESIGN)_$corner.lib
