@@ -61,7 +61,13 @@ foreach net [$block getNets] {
     foreach load $loads { set slowest [expr {max($slowest, [edge_time $load])}] }
     if {$slowest > $limit && [llength $loads] > 1} { lappend overloaded $net $driver $loads }
 }
+# Twins are numbered on from the highest twin already in the block: the ECO level runs this
+# round on a design that has twins of its own, and a name in use makes no instance.
 set twins 0
+set number 0
+foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf_twin_(\d+)$} [$inst getName] -> n]} { set number [expr {max($number, $n + 1)}] }
+}
 foreach {net driver loads} $overloaded {
     set inst [$driver getInst]
     lassign [db_pin_location $driver] x y
@@ -76,12 +82,14 @@ foreach {net driver loads} $overloaded {
             set far $half
         }
     }
-    set twin [odb::dbInst_create $block [$inst getMaster] clkbuf_twin_$twins]
+    if {[$block findNet clknet_twin_$number] ne "NULL"} { error "net clknet_twin_$number exists" }
+    set twin [odb::dbInst_create $block [$inst getMaster] clkbuf_twin_$number]
+    if {$twin eq "NULL"} { error "no twin clkbuf_twin_$number beside [$inst getName]" }
     $twin setOrient [$inst getOrient]
     $twin setLocation {*}[$inst getLocation]
     $twin setPlacementStatus PLACED
     [$twin findITerm A] connect [[$inst findITerm A] getNet]
-    set twin_net [odb::dbNet_create $block clknet_twin_$twins]
+    set twin_net [odb::dbNet_create $block clknet_twin_$number]
     $twin_net setSigType CLOCK
     [$twin findITerm [[$driver getMTerm] getName]] connect $twin_net
     foreach item $far {
@@ -90,6 +98,7 @@ foreach {net driver loads} $overloaded {
         $iterm connect $twin_net
     }
     incr twins
+    incr number
 }
 puts "clock drivers twinned: $twins"
 
