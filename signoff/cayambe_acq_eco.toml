@@ -1,5 +1,5 @@
 # Cayambe-ACQ after the revised-kit ECO on the frozen database
-include = ["signoff/cayambe_acq_eco.limits.toml", "signoff/cayambe_acq_design.toml"]
+include = ["signoff/cayambe_acq_eco.limits.toml", "signoff/cayambe_acq_design.toml", "signoff/cayambe_acq_eco_frozen.toml"]
 
 [files]
 synth = "build/cayambe_acq/synth.v"
@@ -19,7 +19,12 @@ rcx = "build/kit_revised/rules.openrcx.sky130A.nom.calibre"
 name = "ff_n40C_1v95"
 rcx = "build/kit_revised/rules.openrcx.sky130A.min.calibre"
 
-[frozen]
-start = "build/cayambe_acq/final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "logic", "placement"]
-reason = "the ECO sizes, buffers and swaps cells in place and reroutes their nets; ports, pins, outline, logic and every other cell's place stay as frozen"
+# The ECO may change at most 5% of the frozen design's standard cells: added, removed, resized
+# and moved cells over the frozen count, taken as the ECO's placed cells less those it added,
+# plus those it removed. Fill, decap and taps are in neither count. placed_cells counts antenna
+# diodes and cells_added does not, so the ECO's new diodes stay in the denominator; make
+# eco-changes counts them as added, in its report.
+[[goal]]
+figure = "eco_changed_pct"
+value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
+max = 5.0
