@@ -1,17 +1,17 @@
 name,figure,value
 cayambe_acq,bench_lanes,16
 cayambe_acq,bench_satellite_cycles,8193
-cayambe_acq,cell_area_um2,482039
+cayambe_acq,cell_area_um2,482284
 cayambe_acq,core_area_um2,5.70203e+06
 cayambe_acq,die_area_um2,5.75549e+06
 cayambe_acq,excepted_endpoints,786
 cayambe_acq,exceptions,13
-cayambe_acq,hold_slack_ns,0.070666
+cayambe_acq,hold_slack_ns,0.071341
 cayambe_acq,max_delays_ns,116.89
 cayambe_acq,period_ns,12.715
-cayambe_acq,power_mw,101.861
+cayambe_acq,power_mw,101.857
 cayambe_acq,satellite_cycles_at_32_lanes,4096.5
-cayambe_acq,setup_slack_ns,0.346636
+cayambe_acq,setup_slack_ns,0.328162
 cayambe_acq,synth_cells,47725
 cayambe_acq,timed_endpoints,30427
-cayambe_acq,wire_length_um,2.20393e+06
+cayambe_acq,wire_length_um,2.20324e+06
