@@ -50,6 +50,10 @@ CLOCK_NET_SLEW = 0.6
 SRAM_INPUT_BUFFER = sky130_fd_sc_hd__buf_4
 SRAM_INPUT_SLEW = 0.45
 
+# route patch
+ROUTE_PATCH_SLEW_MARGIN = 10
+ROUTE_PATCH_BUFFER = sky130_fd_sc_hd__buf_8
+
 # finish
 SDC_SHIFT = flow/constraints/$(DESIGN)_shift.sdc
 
@@ -59,11 +63,12 @@ CTS_SETTINGS = PNR_DONT_USE PADDED_CELLS BANNED_CELLS ROUTE_SIGNAL_LAYERS CLOCK_
 ROUTE_SETTINGS = $(CTS_SETTINGS) ROUTE_LAYER_ADJUSTMENT SLEW_MARGIN CAP_MARGIN DIODE_CELL ANTENNA_ITERATIONS ANTENNA_RATIO_MARGIN DECAP_CELLS FILL_CELLS
 ROUTE_REPAIR_SETTINGS = $(ROUTE_SETTINGS) ROUTE_REPAIR_INPUT PORT_SKEW_TARGET ROUTE_REPAIR_HOLD_MARGIN ROUTE_REPAIR_SETUP_MARGIN
 ROUTE_FIX_SETTINGS = $(ROUTE_REPAIR_SETTINGS) CLOCK_NET_SLEW SRAM_INPUT_BUFFER SRAM_INPUT_SLEW
-FINISH_SETTINGS = $(ROUTE_FIX_SETTINGS)
+ROUTE_PATCH_SETTINGS = $(ROUTE_FIX_SETTINGS) ROUTE_PATCH_SLEW_MARGIN ROUTE_PATCH_BUFFER
+FINISH_SETTINGS = $(ROUTE_PATCH_SETTINGS)
 BACKEND_FILES = flow/corners.tcl $(LAYER_RC) flow/load.tcl $(SDC_FUNC) $(LIB_FAST)
 OPENROAD_BACKEND = openroad -no_init -no_splash -threads $(BACKEND_THREADS) -exit
 
-.PHONY: cts route route_repair route_fix finish gds
+.PHONY: cts route route_repair route_fix route_patch finish gds
 
 # clock trees and repair
 cts: $(BUILD)/cts.odb
@@ -99,10 +104,20 @@ $(BUILD)/route_fix.odb: $(BUILD)/route_fix.stamp
 	$(call run,$(OPENROAD_BACKEND),flow/route_fix.tcl)
 	$(LOG_CHECK) sta $(LOGS)/route_fix.log
 
+# the last slow nets, sized up or buffered on the fixed route's extracted parasitics, and an
+# incremental route of their cells' nets
+route_patch: $(BUILD)/route_patch.odb
+$(BUILD)/route_patch.stamp: FORCE | $(BUILD)/route_fix.odb
+	$(call stamp,flow/route_patch.tcl flow/extract.tcl $(BACKEND_FILES) $(RC_RULES_SLOW) $(RC_RULES_FAST) $(BUILD)/route_fix.odb,$(ROUTE_PATCH_SETTINGS))
+$(BUILD)/route_patch.odb: $(BUILD)/route_patch.stamp
+	$(call run,EXTRACT_DB=$(BUILD)/route_fix.odb EXTRACT_PREFIX=$(BUILD)/route_fix $(OPENROAD_BACKEND),flow/extract.tcl)
+	$(call run,$(OPENROAD_BACKEND),flow/route_patch.tcl)
+	$(LOG_CHECK) sta $(LOGS)/route_patch.log
+
 # final database, netlist and extracted timing in both modes
 finish: $(BUILD)/final.odb
-$(BUILD)/finish.stamp: FORCE | $(BUILD)/route_fix.odb
-	$(call stamp,flow/finish.tcl flow/shift_timing.tcl $(BACKEND_FILES) $(SDC_SHIFT) $(RC_RULES_SLOW) $(RC_RULES_FAST) $(BUILD)/route_fix.odb,$(FINISH_SETTINGS))
+$(BUILD)/finish.stamp: FORCE | $(BUILD)/route_patch.odb
+	$(call stamp,flow/finish.tcl flow/shift_timing.tcl $(BACKEND_FILES) $(SDC_SHIFT) $(RC_RULES_SLOW) $(RC_RULES_FAST) $(BUILD)/route_patch.odb,$(FINISH_SETTINGS))
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(BUILD)/finish.stamp
 	$(call run,$(OPENROAD_BACKEND),flow/finish.tcl)
 	$(LOG_CHECK) sta $(LOGS)/finish.log

@@ -1,0 +1,192 @@
+# Last patch on the routed database, on its extracted parasitics: a driver whose net is slower
+# than the slew limit less ROUTE_PATCH_SLEW_MARGIN percent is sized up in place, or, where it
+# has no larger size, gets a buffer beside it; only the nets of the changed cells are routed
+# again. With nothing to patch, the database goes on unchanged.
+#
+# The route fix round repairs on the parasitics of the route before it and then routes every
+# signal net again, so a net can come out of that route a little slower than it was judged:
+# the ECO level's route fix left one read-data net of backend.u_grid.macro[2] at 0.77 ns
+# against 0.75 (run 12). Here the judgement is made on the wires that go to sign-off.
+source flow/corners.tcl
+set input $build/route_fix.odb
+set output $build/route_patch.odb
+load_corners $input
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+foreach corner {ss ff} {
+    read_spef -corner $corner $build/route_fix_$corner.spef
+}
+set reports $build/reports
+set block [ord::get_db_block]
+report_stage route_fixed
+
+# A load miss is not what this step mends: it stops.
+sta::redirect_string_begin
+report_check_types -max_capacitance -max_fanout -violators
+set loads [sta::redirect_string_end]
+if {[regexp {VIOLATED} $loads]} { error "route patch: load or fanout misses, which it does not mend:\n$loads" }
+
+proc sdc_max_transition {} {
+    set file [open $::env(SDC_FUNC)]
+    set text [read $file]
+    close $file
+    if {![regexp -line {^set_max_transition\s+([\d.]+)\s+\[current_design\]} $text -> value]} {
+        error "route patch: no set_max_transition on the design in $::env(SDC_FUNC)"
+    }
+    return $value
+}
+
+# Drivers of the nets with a pin slower than the tightened limit. The SDC's limit is the design's
+# (the SRAM pins are held to it too); it is tightened for the search and set back after.
+set limit [sdc_max_transition]
+set tight [expr {$limit * (1.0 - $::env(ROUTE_PATCH_SLEW_MARGIN) / 100.0)}]
+proc slow_drivers {tight} {
+    set_max_transition $tight [current_design]
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set drivers {}
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+[\d.]+\s+([\d.]+)\s+-[\d.]+ \(VIOLATED\)} $line -> name slew]} continue
+        set slash [string last / $name]
+        set inst [string range $name 0 $slash-1]
+        set pin [sta::find_pin "[string map {[ \\[ ] \\]} $inst]/[string range $name $slash+1 end]"]
+        if {$pin eq "NULL"} { error "route patch: no pin $name" }
+        set net [$pin net]
+        if {$net eq "NULL"} { error "route patch: no net at $name" }
+        set found 0
+        set iterator [$net pin_iterator]
+        while {[$iterator has_next]} {
+            set other [$iterator next]
+            if {[$other is_driver]} {
+                set found 1
+                # A clock net is left to the clock rounds; one over the limit itself stops the step.
+                if {[sta::is_clock $other]} {
+                    if {$slew > $::limit} { error "route patch: clock net of [get_full_name $other] at $slew ns" }
+                    dict set ::clock_nets [get_full_name $other] $slew
+                    continue
+                }
+                dict set drivers [get_full_name $other] $other
+            }
+        }
+        $iterator finish
+        if {!$found} { error "route patch: no driver on the net of $name" }
+    }
+    return $drivers
+}
+
+set clock_nets {}
+set drivers [slow_drivers $tight]
+dict for {name slew} $clock_nets { puts "route patch: clock net of $name at $slew ns is left to the clock rounds" }
+if {[dict size $drivers] == 0} {
+    set_max_transition $limit [current_design]
+    puts "route patch: no net slower than $tight ns; the database goes on unchanged"
+    file copy -force $input $output
+    exit
+}
+
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+remove_fillers
+set placed {}
+foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
+}
+global_route -start_incremental
+
+# Each driver goes one size up within its own cell, while one is left that is not barred;
+# a driver at its largest size gets a buffer beside it for all its loads.
+proc barred {name} {
+    foreach pattern [concat $::env(PNR_DONT_USE) $::env(BANNED_CELLS)] {
+        if {[string match $pattern $name]} { return 1 }
+    }
+    return 0
+}
+proc next_size {master} {
+    if {![regexp {^(.*_)(\d+)$} $master -> base size]} { return "" }
+    set best ""
+    foreach cell [get_lib_cells */${base}*] {
+        set name [get_name $cell]
+        if {![regexp "^[string map {. \\.} $base](\\d+)$" $name -> other] || $other <= $size} continue
+        if {[barred $name]} continue
+        if {$best eq "" || $other < [lindex $best 1]} { set best [list $name $other] }
+    }
+    return [lindex $best 0]
+}
+set changed {}
+for {set round 1} {$round <= 3 && [dict size $drivers]} {incr round} {
+    dict for {name pin} $drivers {
+        set inst [$pin instance]
+        set inst_name [get_full_name $inst]
+        set db_inst [sta::sta_to_db_inst $inst]
+        set master [[$db_inst getMaster] getName]
+        set bigger [next_size $master]
+        if {$bigger ne ""} {
+            $db_inst swapMaster [[ord::get_db] findMaster $bigger]
+            puts "route patch, round $round: $inst_name $master -> $bigger"
+        } else {
+            set net [$pin net]
+            set loads {}
+            set iterator [$net pin_iterator]
+            while {[$iterator has_next]} {
+                set other [$iterator next]
+                if {[$other is_load]} { lappend loads $other }
+            }
+            $iterator finish
+            set db_pin [sta::sta_to_db_pin $pin]
+            insert_buffer -buffer_cell $::env(ROUTE_PATCH_BUFFER) -load_pins $loads \
+                -location [microns {*}[db_pin_location $db_pin]] -buffer_name patch_buffer -net_name patch
+            set db_inst [[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getFirstOutput]
+            set db_inst [$db_inst getInst]
+            puts "route patch, round $round: $inst_name at its largest size, buffered by [$db_inst getName]"
+        }
+        dict set changed [$db_inst getName] $db_inst
+    }
+    set drivers [slow_drivers $tight]
+}
+set_max_transition $limit [current_design]
+if {[dict size $drivers]} { error "route patch: [dict size $drivers] drivers still slow after three rounds" }
+
+# Only the new and resized cells move in legalisation.
+set statuses {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed $name]} continue
+    lassign [dict get $placed $name] master x y status
+    if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq [list $x $y]} {
+        dict set statuses $name $status
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+dict for {name status} $statuses {
+    [$block findInst $name] setPlacementStatus $status
+}
+check_placement -verbose
+global_connect
+
+# The nets of every cell that changed or moved lose their wires and are routed again.
+set nets {}
+foreach inst [$block getInsts] {
+    if {[dict exists $statuses [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$iterm getSigType] in {POWER GROUND}} continue
+        dict set nets [$net getName] $net
+    }
+}
+dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "route patch: [expr {[llength [$block getInsts]] - [dict size $statuses]}] cells new, resized or moved, [dict size $nets] nets to route again"
+global_route -end_incremental -congestion_report_file $reports/route_patch_congestion.rpt
+
+place_filler
+check_supply_pins
+set markers [route_with_antennas $reports/route_patch_drc.rpt]
+set antennas [check_antennas -report_file $reports/route_patch_antennas.rpt]
+puts "route patch: $markers DRC markers, $antennas antenna nets"
+if {$markers || $antennas} { error "route patch: $markers DRC markers and $antennas antenna nets left" }
+check_supply_pins
+write_db $output
