@@ -108,7 +108,7 @@ SIGNOFF_CORES = 8
 # The three parts run side by side, four threads each, and the ECO configuration's lock after them.
 ci:
 	$(MAKE) --no-print-directory -j 3 -O model function early SIGNOFF_CORES=4 THREADS=4
-	signoff run signoff/$(DESIGN)_eco.toml --only lock --out build/signoff/eco_lock
+	signoff run signoff/$(DESIGN)_eco.toml --only lock,design --out build/signoff/eco_lock
 
 model:
 	python3 tests/test_model.py
@@ -136,9 +136,20 @@ signoff-frozen: gds views
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 
-# whole sign-off: the frozen level, then the revised-kit ECO level built on it
+# whole sign-off: the frozen level, then the revised-kit ECO level built on it. Once both levels'
+# starting files are built, the frozen level's signoff run (which only reads build/cayambe_acq) goes
+# side by side with the ECO level's build (which writes only build/cayambe_acq_eco), so that no two
+# makes ever walk the same stamps; every part runs, and the target fails if any of them failed.
+SIGNOFF_SIDE_CORES = 6
 signoff:
+	$(MAKE) --no-print-directory gds views kit-revised $(ECO_START)
 	status=0; \
-	$(MAKE) --no-print-directory signoff-frozen || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_SIDE_CORES) $(SIGNOFF_RECORD) --out build/signoff/$(DESIGN) \
+	    > $(LOGS)/signoff_frozen.log 2>&1 & frozen=$$!; \
+	$(MAKE) --no-print-directory eco || status=1; \
+	wait $$frozen || status=1; \
+	cat $(LOGS)/signoff_frozen.log; \
+	$(MAKE) --no-print-directory clock-report sram-report || status=1; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
