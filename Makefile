@@ -105,9 +105,11 @@ clean:
 SIGNOFF = signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES)
 SIGNOFF_CORES = 8
 
-# The three parts run side by side, four threads each, and the ECO configuration's lock after them.
+# The three parts run side by side, four threads each; then the revised kit, which the ECO configuration
+# names, and that configuration's lock and design checks.
 ci:
 	$(MAKE) --no-print-directory -j 3 -O model function early SIGNOFF_CORES=4 THREADS=4
+	$(MAKE) --no-print-directory kit-revised
 	signoff run signoff/$(DESIGN)_eco.toml --only lock,design --out build/signoff/eco_lock
 
 model:
