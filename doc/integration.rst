@@ -3,7 +3,51 @@ Cayambe-ACQ integration notes
 
 The block is a hard macro of 2,934.80 x 1,961.12 um with its pins on three edges and
 its supply on met5. These notes are for the team that places it in the chip. Ports,
-registers and reset behaviour are in the Cayambe-ACQ interface document.
+registers and reset behaviour are in the Cayambe-ACQ interface document; the figures
+here name the run that gave them, and the runs are listed in the run table.
+
+Views and levels
+----------------
+
+There are two levels of the same RTL and the same outline:
+
+- the frozen level, built by ``make gds views`` in ``build/cayambe_acq/views``;
+- the ECO level, the frozen routed database repaired under the revised kit (banned cells
+  and wire capacitance 10% up on met1 and met2, 6% up on met3 to met5), built by ``make
+  eco`` in ``build/cayambe_acq_eco/views``. Its Liberty models and SPEF come from the
+  revised extraction rules.
+
+The chip takes the ECO level's views. Each level's set holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``cayambe_acq.gds``
+     - the layout, with the kit's cell and SRAM layouts merged in
+   * - ``cayambe_acq.lef``
+     - the abstract: signal pins, obstructions on li1 to met4 cut back around the
+       pins by one pitch of their layer, and the met5 straps as the ``VPWR`` and
+       ``VGND`` pins
+   * - ``cayambe_acq_ss.lib``, ``cayambe_acq_ff.lib``
+     - timing models at ss_100C_1v60 and ff_n40C_1v95, each written in a session with
+       only its own corner loaded and from the functional SDC without its driving
+       cells, so that no arc includes the input driver
+   * - ``cayambe_acq.v``
+     - the final netlist
+   * - ``cayambe_acq_ss.spef``, ``cayambe_acq_ff.spef``
+     - parasitics at both corners, extracted by the flow
+   * - ``cayambe_acq_func.sdc``, ``cayambe_acq_shift.sdc``
+     - the block-boundary constraints of each mode, with every value resolved
+   * - ``pin_order.txt``
+     - the north-edge pin order
+
+The SDC stands alone: clocks, uncertainties, derates, drivers, loads, port budgets and
+exceptions are written as values, each exception with its reason. The flow reads each
+SDC back in a bare OpenSTA session on the Liberty, netlist and SPEF views, reads the LEF
+beside the kit's technology LEF in OpenROAD, and opens the GDS in KLayout; the last lines
+of each reading are in ``views_read.txt``. No other tool has read the views.
 
 Pins and edges
 --------------
@@ -14,11 +58,31 @@ The AHB-Lite, system-time and peak-report ports, with ``acq_clk``, ``acq_rst_n``
 front-end samples, ``smp_clk`` and ``smp_rst_n`` sit on the west edge on met3, and the
 scan ports on the south edge on met2. The east edge has no pins.
 
-Routing inside the block uses met1 to met4. met5 carries only the block's
-horizontal supply straps (``VPWR`` and ``VGND``, 27.2 um pitch), which are its supply
-pins, so the chip's grid joins the block from above on met5 or through via4 where
-its own straps cross. Signals of the chip may pass over the block on met5 only where
-the chip's own power plan allows it.
+Layers, supply and keep-outs
+----------------------------
+
+Signals inside the block are routed on met1 to met4, clock nets on met3 and met4; li1
+carries only cell and SRAM pin shapes. The abstract therefore blocks li1 to met4 over the
+whole die except for the pin openings. The chip must not route across the block below
+met5, and should leave the pin edges free of its own cells for at least one routing
+pitch so that its router reaches the pins.
+
+met5 carries only the block's horizontal supply straps: ``VPWR`` and ``VGND``
+alternate, 1.6 um wide at a 27.2 um pitch, and they are the block's supply pins. Below
+them, met4 straps of 1.6 um at a 27.14 um pitch and the met1 rails feed the cells, and
+the met5 straps drop onto the SRAMs' own met4 supply strips. The chip's grid joins the
+block from above on met5, or through via4 where its own straps cross. Signals of the
+chip may pass over the block on met5 only where its own power plan leaves room between
+the straps.
+
+The eight SRAMs keep a 2.72 um halo, and each SRAM edge with pins keeps two more rows
+free for pin escapes. These keep-outs are inside the block and need nothing from the
+chip.
+
+Static IR drop, fed over all the met5 straps at the workload's power (101.9 mW at tt,
+83 mW of it in the SRAMs, whose power is an estimate), is 0.049% on each rail in the frozen level's
+sign-off (run 11b: 0.874 mV on VPWR, 0.885 mV on VGND, both beside a snapshot SRAM), and
+not yet read in a finished sign-off of the ECO level. The chip's own drop to the straps comes on top.
 
 Timing
 ------
@@ -52,10 +116,51 @@ the block are:
      - 33 ns
      -
 
-Each input is assumed to be driven by ``sky130_fd_sc_hd__buf_2`` and each output to
-drive 20 fF. The three clocks are asynchronous to each other, and the block holds
-every crossing inside itself. The chip must release each reset synchronously to its
-own clock and hold it low for at least 489 ns.
+The clocks are acq_clk at 78.6432 MHz (12.715 ns), hclk at 52 MHz (19.230 ns) and
+smp_clk at 16.368 MHz (61.094 ns). They are asynchronous to each other, and the block
+holds every crossing inside itself. Each input is assumed to be driven by
+``sky130_fd_sc_hd__buf_2`` and each output to drive 20 fF.
+
+Clock insertion delay from each clock port to the registers (ns, min / max / mean), on the
+frozen level's extracted parasitics (run 11b, ``make clock-report``), for a top that
+balances its own tree to the block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - registers
+     - ss
+     - tt
+     - ff
+   * - acq_clk
+     - 5,624
+     - 4.187 / 5.034 / 4.594
+     - 2.341 / 2.832 / 2.576
+     - 1.551 / 1.885 / 1.714
+   * - hclk
+     - 700
+     - 1.707 / 1.820 / 1.768
+     - 0.970 / 1.045 / 1.007
+     - 0.655 / 0.704 / 0.679
+   * - smp_clk
+     - 215
+     - 1.517 / 1.541 / 1.529
+     - 0.861 / 0.874 / 0.868
+     - 0.583 / 0.592 / 0.588
+
+The SRAMs have only a typical view in the kit. The flow reads it at both corners and the
+SDC derates its cells by 10% (late 1.10, early 0.90), so every path through an SRAM, in
+the block's own sign-off and in the Liberty models, is an estimate of the slow and fast
+corners, not a characterised figure.
+
+Resets
+------
+
+Each reset (``acq_rst_n``, ``hresetn``, ``smp_rst_n``) is asserted asynchronously and
+must be released synchronously to its own clock. Each must be held low for at least
+489 ns (8 smp_clk cycles) with all three clocks running, which covers the three-stage
+synchronisers of the other domains. Resets may overlap in any way.
 
 Test
 ----
@@ -64,23 +169,27 @@ In scan shift the tester drives one 25 MHz clock into ``acq_clk``, ``hclk`` and
 ``smp_clk`` with ``test_mode`` and ``scan_en`` high and the resets high. The eight
 chains run from ``scan_in[k]`` to ``scan_out[k]``: chains 0 to 5 hold the acq_clk
 flops (936 or 937 each), chain 6 the hclk flops (700) and chain 7 the smp_clk flops
-(215). ``flow/constraints/cayambe_acq_shift.sdc`` times the shift mode.
+(215). In capture, ``scan_en`` is low and ``test_mode`` stays high, which bypasses the
+reset synchronisers. In functional mode both are tied low by the chip.
+``flow/constraints/cayambe_acq_shift.sdc`` times the shift mode.
 
-Views
------
+What the ECO changed
+--------------------
 
-``make views`` builds the hand-off views in ``build/cayambe_acq/views``: the GDS, the
-abstract LEF, Liberty timing models at ss and ff (each written in a session with only
-its own corner loaded), the netlist, SPEF at both corners, the SDC of each mode and the
-north-edge pin order. The SDC stands alone: clocks, uncertainties, derates, drivers,
-loads, port budgets and exceptions are written as values, each exception with its
-reason, and the flow reads each SDC back in a bare OpenSTA session on the views. The
-LEF covers li1 to met4 with obstructions cut back around the signal pins, and gives the
-met5 straps as the ``VPWR`` and ``VGND`` pins. The Liberty models are estimates in one
-respect: the SRAMs have only a typical view, which the SDC derates by 10% at both
-corners.
+The ECO level is the frozen database repaired in place under the revised kit (run 12b):
+no port, pin, pin order, outline or macro moved, the logic is the frozen netlist's up to
+sizes and buffers, and signoff's frozen check holds every other cell in its frozen place.
+Against the frozen level's 55,944 standard cells (fill, decap and taps left out of both
+counts), ``make eco-changes`` counts:
 
-The views of record come from the frozen level (run 10), which is not yet signed off.
-The revised-kit ECO level will write the same set under ``build/cayambe_acq_eco/views``,
-with the Liberty and SPEF under the revised extraction rules. The static IR drop of the
-frozen level is 0.05% per rail with the grid fed over all its met5 straps.
+- 110 cells added: 63 antenna diodes, 28 signal buffers from repair and beside slow SRAM
+  inputs, 10 hold delay cells, 8 clock buffers (a twin of an overloaded clock driver among
+  them) and 1 more from the route patch's round;
+- 20 cells removed: port-register clock balance buffers that the revised RC leaves surplus;
+- 186 cells resized, most one drive up (buffers, scan flops, small gates), and 93 of them
+  moved to the nearest free sites;
+- in all 409 changes, 0.73% of the frozen cells, against the 5% that the ECO may change.
+
+No instance of a banned cell is left (``make check-banned`` on run 12a's ECO netlist). The views of the
+ECO level differ from the frozen level's in the cells above, their routing, and the revised
+extraction behind the Liberty models and SPEF.

@@ -128,3 +128,33 @@ has a short record beside this file.
      - 0 (KLayout deck)
      - 482,039
      - 10_route_fix_signoff.rst
+   * - SRAM input buffers, make signoff-frozen (run 11b of record)
+     - b463bbb (round), ebd028e (sign-off)
+     - GDS, views, whole signoff run, own checks; SIGNOFF PASS
+     - +0.328
+     - 0
+     - +0.401 (ss), +0.071 (ff)
+     - 0
+     - 0 (KLayout deck)
+     - 482,284
+     - 11_sram_input_signoff.rst
+   * - revised-kit ECO on run 11, make eco-signoff (run 12a)
+     - 9c04154
+     - GDS, views, whole signoff run, own checks; 4 slew pins over
+     - +0.154 (revised kit)
+     - 0
+     - +0.042 (ff)
+     - 0
+     - 0 (KLayout deck)
+     - 483,326
+     - 12_eco_signoff.rst
+   * - ECO with the route patch, make eco-signoff (run 12b)
+     - fd479c6
+     - GDS, views, signoff run; machine replaced before DRC and the verdict were read
+     - +0.154 (revised kit)
+     - 0
+     - +0.042 (ff)
+     - 0
+     - not read
+     - 483,329
+     - 12_eco_signoff.rst

@@ -7,84 +7,88 @@ and reports the strongest cell of each search with its runner-up. It is one flat
 block, `cayambe_acq`, on sky130hd at 78.6432 MHz with eight 512 x 32 SRAMs, driven
 over AHB-Lite and reporting on a 64-bit valid/ready port.
 
-![routed layout](runs/final.png)
+![routed layout, frozen level](runs/final.png)
 
-The routed design of run 10 (commit `bb9947a`): eight SRAMs in two rows, the lane
-groups, FFT and energy logic in the channel between them, and the host logic under
-the north pins.
+The frozen level's routed design (run 11b): eight SRAMs in two rows, the lane groups, FFT
+and energy logic in the channel between them, and the host logic under the north pins.
+
+## Release 1.0
+
+Release 1.0 is not yet cut. The code of record is commit `307a033`: two levels of one RTL
+(frozen at `884cb0a`) and one outline:
+
+- the **frozen level**, built by `make signoff-frozen`: **SIGNOFF PASS** in run 11b (29
+  checks passed, `lock` judged), and `signoff run --release` PASS on it (30 checks,
+  `record` among them);
+- the **ECO level**, the frozen database repaired under the revised kit (banned cells,
+  wire capacitance +10% on met1 and met2, +6% on met3 to met5), built by `make eco`: not
+  signed off. Run 12a failed only `electrical` (4 pins of one net at 0.767 ns against
+  0.75 ns); run 12b, with the route patch stage that sized that net's driver up, had passed
+  every check that had reported (`electrical` 19 of 19, `frozen` 7 of 7, `lvs`) when its
+  machine was replaced, before `drc`, the verdict and the own checks were read.
+
+Run 13, one `make signoff SIGNOFF_RECORD=--record` at `307a033` from a clean checkout with
+the locked files beside it, rebuilds and signs off both levels; its figures are not in this
+commit.
+
+The kit update needs no RTL or test change, so the ECO applies no patch to the RTL or the
+bench and the project has no `eco/` folder. The chip takes the ECO level's views
+(`doc/integration.rst`).
 
 ## Targets
 
-Figures are from run 10, `make signoff-frozen SIGNOFF_RECORD=--record` at commit
-`bb9947a` in a clone made at `0719051` with the locked files beside it (RTL frozen at
-`884cb0a`), read from signoff's own report and the project's checks. The clone was
-updated by pulls at the post-route stages, and no earlier stage's inputs changed
-(runs/09_closure_signoff.rst, runs/10_route_fix_signoff.rst).
+Frozen figures are from run 11b, `make signoff-frozen SIGNOFF_RECORD=--record
+SIGNOFF_CORES=6` at commit `ebd028e`, in a clone with the locked files beside it; the
+frozen database rebuilt at `fd479c6` is byte for byte the same. ECO figures are from runs
+12a (`9c04154`) and 12b (`fd479c6`), `make eco-signoff SIGNOFF_RECORD=--record` in clones
+with the locked files beside them (runs/11_sram_input_signoff.rst,
+runs/12_eco_signoff.rst).
 
-| target | limit | measured | from |
+| target | limit | frozen level | ECO level (revised kit) |
 |---|---|---|---|
-| setup at every corner, both modes, 5% OCV | WNS >= 0 | +0.347 ns at ss (extracted), +15.8 ns in shift | run 10 |
-| hold at every corner, both modes | >= 0 | +0.400 ns ss, +0.149 ns tt, +0.071 ns ff | run 10 |
-| acq_clk port registers | within 0.5 ns of the mean | 0.343 ns at ss | run 10, signoff clocks |
-| slew and load | 0.75 ns, Liberty loads | 2 SRAM address pins at 0.88 and 0.85 ns (open) | run 10, signoff electrical |
-| SRAM read outputs | <= 27.56 fF | largest 8.2 fF; worst half-cycle read slack +3.295 ns | run 10, `make sram-report` |
-| DRC, LVS, antennas | clean | clean (KLayout deck, Netgen, router) | run 10 |
-| sustained throughput | <= 4,200 cycles a satellite at 32 lanes | 8,193 at 16 lanes = 4,097 normalised | bench `+test=workload`, signoff goal, run 10 |
-| static IR drop | <= 3% per rail | 0.05% (fed over all met5 straps) | run 10 |
-| hold buffers | < 8% of standard-cell area | 2.09% (982 buffers) | run 10, `check_hold_buffers.py` |
-| soon-banned cells | < 2% of instances | 0 of 53,278 | run 10, `check_banned_cells.py` |
-| starting utilisation | 46% | 45.97% | run 10, `check_outline.py` |
-| outline | 3:2, long edge north, fixed at freeze | die 2,934.80 x 1,961.12 um, core 2,923.76 x 1,950.24 um | run 10, `check_outline.py`, signoff goals |
-| cell count | about 38,000 placed | 47,725 synthesised, 55,906 placed at LANES = 16 | run 10, runs/01_first_synthesis.rst |
-| ECO (revised kit) | every limit, no banned cell, <= 5% changed | flow written, not yet run to the end | runs/09_closure_signoff.rst |
+| setup, every corner, both modes | WNS >= 0 | +0.328 ns at ss, +15.8 ns in shift (11b) | +0.154 ns at ss (12b record) |
+| hold, every corner, both modes | >= 0 | +0.401 ss, +0.150 tt, +0.071 ff ns (11b) | +0.042 ns (12b record) |
+| acq_clk port registers | within 0.5 ns of the mean | 0.348 ns at ss (11b) | passed in 12a |
+| slew and load | 0.75 ns, Liberty loads | worst 0.438 ns, no miss (11b) | 4 pins at 0.767 ns (12a); 19 of 19 passed (12b) |
+| DRC, LVS, antennas | clean | clean (11b) | LVS and antennas clean (12b); DRC not read |
+| static IR drop | <= 3% per rail | 0.049% (11b) | not read |
+| banned cells | frozen: < 2%; ECO: none | 0 of 53,308 (11b) | 0 in 12a |
+| changed cells | ECO: <= 5% of the frozen cells | | 409, 0.73% (`make eco-changes`, 12b) |
+| sustained throughput | <= 4,200 cycles a satellite at 32 lanes | 4,097 normalised (11b) | same RTL |
+| outline | fixed at freeze | die 2,934.80 x 1,961.12 um (11b) | unchanged (`frozen`, 12a) |
+| cells | about 38,000 placed | 47,725 synthesised, 55,944 placed at LANES = 16 | 483,329 um2 of cells (12b) |
 
 ## Status
 
-The frozen design is not signed off. Its last sign-off (run 10) is SIGNOFF OPEN: 28
-checks pass, and only electrical stays open, on two address inputs of
-`backend.u_grid.macro[0]` whose slew is 0.88 and 0.85 ns at ss against 0.75 ns. One
-`buf_16` drives each of those address nets across the 700 um between two grid SRAMs, with
-antenna diodes at both ends, so the slew is set by the wire and repair cannot resize it
-away. A buffer beside each SRAM's address pins, put in before antenna repair, is the
-next step.
-
-The RTL is frozen at commit `884cb0a`: 47,725 standard cells with 344,839 um2 of
-area, and the outline above, which the floorplan takes from `FROZEN_CORE`.
-
-Closed in runs 09 and 10: hold at every corner in both modes, the acq_clk port-register
-skew (a balance step on extracted parasitics after routing), the taps beside the SRAM
-keep-outs, the npc.2 markers (decap beside and2_0 or conb_1 is now plain filler), the SRAM
-read outputs (a buffer beside each), slew and load everywhere else (two post-route repair
-rounds, overloaded clock drivers twinned), DRC, LVS, antennas and `lock`, with every own
-check passing. Timed under the revised kit's extraction rules, run 09's routed design
-keeps +0.149 ns of setup at ss (runs/09_closure_signoff.rst).
-
-Open: the two SRAM address pins (in `signoff/pending`), and the revised-kit ECO. The ECO
-level (`make eco`, `signoff/cayambe_acq_eco.toml` with its `[frozen]` table) is written
-and its first round ran on a copy of run 09's database before it was stopped for time;
-no ECO database, sign-off or release has been made. Its `[frozen]` table has no `except`
-list yet and its changed-instance goal is not written, since neither can be set before an
-ECO run shows which cells move.
+Signed off: the frozen level (run 11b). Not signed off: the ECO level, and release 1.0,
+until a whole `make signoff` at one commit has given both levels' verdicts.
 
 Known weaknesses: six mutants survive (three shown equivalent under the interface's
-rules, one that only delays a report after an hresetn in mid-search, two that
-need 32 lanes or an FFT value no 2-bit sample can reach). The Liberty views rest on
-the SRAM's typical-only view, derated by 10%, so their SRAM paths are estimates. The two
-post-route rounds share their placement and routing steps as copied code in
-`flow/route_repair.tcl` and `flow/route_fix.tcl`. Each round routes every signal net
-again, since an incremental detailed route left shorts against the kept wires
-(runs/08_route_repair_trial.rst).
+rules, one that only delays a report after an hresetn in mid-search, two that need 32
+lanes or an FFT value no 2-bit sample can reach). The SRAMs have only a typical view,
+derated by 10%, so every SRAM path, in sign-off and in the Liberty views, is an estimate.
+The post-route rounds (`flow/route_repair.tcl`, `flow/route_fix.tcl`,
+`flow/route_patch.tcl`) share their placement and routing steps as copied code. The route
+repair and route fix rounds route every signal net again, since an incremental detailed
+route after a wide repair left shorts against the kept wires (runs/08); only the route
+patch, which touches a handful of nets, routes incrementally. The ECO counts placed cells
+as signoff does, with antenna diodes in `placed_cells` but not in `cells_added`, so its
+changed-share goal keeps the ECO's new diodes in the denominator; `make eco-changes`
+counts them as added.
 
 ## Hand-off views
 
-`make views` (also part of `make signoff`) writes `build/cayambe_acq/views/`: the
-GDS, the abstract LEF (signal pins, obstructions on li1 to met4 cut around the pins, the
-met5 straps as supply pins), Liberty timing models at ss and ff, each written in a
-session with only its own corner loaded, the netlist, SPEF at ss and ff, a stand-alone
-SDC of each mode with every value resolved and the reasons of the exceptions kept, and
-the north-edge pin order. It then reads each SDC in a bare `sta` session on the views
-alone, and the LEF in OpenROAD and the GDS in KLayout (`views_read.txt`). Run 10 built
-and read them. The integration notes describe them.
+`make views` (part of `make signoff`) writes `build/cayambe_acq/views/`, and `make eco`
+writes the ECO level's set in `build/cayambe_acq_eco/views/`: the GDS, the abstract LEF
+(signal pins, obstructions on li1 to met4 cut around the pins, the met5 straps as supply
+pins), Liberty timing models at ss and ff, each written in a session with only its own
+corner loaded and from the functional SDC without its driving cells, the netlist, SPEF at
+ss and ff (the ECO's under the revised extraction rules), a stand-alone SDC of each mode
+with every value resolved and the reasons of the exceptions kept, and the north-edge pin
+order. The flow then reads each SDC in a bare `sta` session on the views alone, the LEF
+in OpenROAD beside the kit's technology LEF and the GDS in KLayout (`views_read.txt`);
+runs 11 and 12b built and read both sets. The integration notes (`doc/integration.rst`)
+describe them.
 
 ## Required tools
 
@@ -97,13 +101,13 @@ sky130A kit with `sky130_fd_sc_hd` and `sky130_sram_macros` under `$PDK_ROOT`.
 
 | folder | content |
 |---|---|
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes |
 | `rtl/` | SystemVerilog, one module a file |
 | `tb/` | top-level bench and the SRAM simulation model |
 | `model/` | bit-exact reference model and the case generator |
 | `tests/` | model self-test and the bench's generated cases |
-| `flow/` | synthesis, floorplan, power grid, placement, scan, clock-tree, routing and view scripts, constraints |
-| `signoff/` | sign-off configuration, locked limits, own checks |
+| `flow/` | synthesis, floorplan, power grid, placement, scan, clock-tree, routing, kit update, ECO and view scripts, constraints |
+| `signoff/` | sign-off configurations of both levels, locked limits, the ECO's generated `[frozen]` table, own checks |
 | `runs/` | run table and records |
 
 ## Test command
@@ -113,13 +117,18 @@ sky130A kit with `sky130_fd_sc_hd` and `sky130_sram_macros` under `$PDK_ROOT`.
 `make ci` runs the model's self-test and case check, `signoff run --only
 lock,design,bench,coverage,mutants`, the flow through placement (which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
-unconnected supply, and holds the placed design to the floorplan and scan targets),
-and `signoff run --early` on the placed database.
+unconnected supply, and holds the placed design to the floorplan and scan targets), and
+`signoff run --early` on the placed database, side by side at four threads each, then
+`signoff run --only lock,design` on the ECO configuration, after the revised kit that it
+names. CI at `307a033` took 696 s in a fresh clone with an empty `HOME`, beside a running
+`make signoff`.
 
-`make signoff-frozen` rebuilds every result of the frozen level from a clean checkout
-to GDS and the views, then runs `signoff run signoff/cayambe_acq.toml`, the clock and
-SRAM read reports (`make clock-report sram-report`) and the project's own checks (`make
-check-banned check-hold check-outline check-xcheck check-scan`). It takes about three
-hours on 8 threads. `make signoff` runs it and then the same for the revised-kit ECO
-level (`make eco-signoff`); both run outside CI. CI (`.ci/run`) passed from a fresh clone
-with an empty HOME at `0aca762` in 779 s.
+`make signoff` rebuilds both levels from a clean checkout and signs them off: it builds the
+frozen level to GDS and its views, runs the frozen level's `signoff run` beside the ECO
+level's build, then the frozen level's clock and SRAM read reports (`make clock-report
+sram-report`) and own checks (`make check-banned check-hold check-outline check-xcheck
+check-scan`), then `make eco-signoff`; a failure of any part fails the target.
+`make signoff-frozen` does the frozen level alone. `make eco-signoff` builds the ECO level
+on the frozen database (`make eco`), checks that the committed `[frozen]` table is the one
+that the ECO database gives (`make eco-changes`), and runs the same sign-off, reports and
+own checks on the ECO configuration, with no banned cell allowed. Neither runs in CI.
