@@ -79,10 +79,10 @@ The eight SRAMs keep a 2.72 um halo, and each SRAM edge with pins keeps two more
 free for pin escapes. These keep-outs are inside the block and need nothing from the
 chip.
 
-Static IR drop, fed over all the met5 straps at the workload's power (101.9 mW at tt,
-83 mW of it in the SRAMs, whose power is an estimate), is 0.049% on each rail in the frozen level's
-sign-off (run 11b: 0.874 mV on VPWR, 0.885 mV on VGND, both beside a snapshot SRAM), and
-not yet read in a finished sign-off of the ECO level. The chip's own drop to the straps comes on top.
+Static IR drop, fed over all the met5 straps at the workload's power (102.1 mW in the ECO
+level, 83 mW of it in the SRAMs, whose power is an estimate), is 0.049% on each rail in
+both levels' sign-off (run 13: 0.874 mV on VPWR, 0.885 mV on VGND, both beside a snapshot
+SRAM). The chip's own drop to the straps comes on top.
 
 Timing
 ------
@@ -122,8 +122,8 @@ holds every crossing inside itself. Each input is assumed to be driven by
 ``sky130_fd_sc_hd__buf_2`` and each output to drive 20 fF.
 
 Clock insertion delay from each clock port to the registers (ns, min / max / mean), on the
-frozen level's extracted parasitics (run 11b, ``make clock-report``), for a top that
-balances its own tree to the block:
+ECO level's extracted parasitics under the revised kit (run 13, ``make clock-report``), for
+a top that balances its own tree to the block:
 
 .. list-table::
    :header-rows: 1
@@ -135,19 +135,22 @@ balances its own tree to the block:
      - ff
    * - acq_clk
      - 5,624
-     - 4.187 / 5.034 / 4.594
-     - 2.341 / 2.832 / 2.576
-     - 1.551 / 1.885 / 1.714
+     - 4.278 / 5.163 / 4.686
+     - 2.392 / 2.906 / 2.629
+     - 1.584 / 1.929 / 1.748
    * - hclk
      - 700
-     - 1.707 / 1.820 / 1.768
-     - 0.970 / 1.045 / 1.007
-     - 0.655 / 0.704 / 0.679
+     - 1.752 / 1.860 / 1.811
+     - 0.997 / 1.069 / 1.033
+     - 0.673 / 0.719 / 0.694
    * - smp_clk
      - 215
-     - 1.517 / 1.541 / 1.529
-     - 0.861 / 0.874 / 0.868
-     - 0.583 / 0.592 / 0.588
+     - 1.538 / 1.564 / 1.551
+     - 0.873 / 0.888 / 0.880
+     - 0.591 / 0.601 / 0.596
+
+In shift mode the one test clock reaches the same registers with the same insertion. The
+frozen level's insertion is up to 0.13 ns shorter (run 13, in its record).
 
 The SRAMs have only a typical view in the kit. The flow reads it at both corners and the
 SDC derates its cells by 10% (late 1.10, early 0.90), so every path through an SRAM, in
@@ -176,20 +179,21 @@ reset synchronisers. In functional mode both are tied low by the chip.
 What the ECO changed
 --------------------
 
-The ECO level is the frozen database repaired in place under the revised kit (run 12b):
+The ECO level is the frozen database repaired in place under the revised kit (run 13):
 no port, pin, pin order, outline or macro moved, the logic is the frozen netlist's up to
 sizes and buffers, and signoff's frozen check holds every other cell in its frozen place.
 Against the frozen level's 55,944 standard cells (fill, decap and taps left out of both
 counts), ``make eco-changes`` counts:
 
-- 110 cells added: 63 antenna diodes, 28 signal buffers from repair and beside slow SRAM
-  inputs, 10 hold delay cells, 8 clock buffers (a twin of an overloaded clock driver among
-  them) and 1 more from the route patch's round;
+- 110 cells added: 63 antenna diodes, 29 signal buffers (``buf_2`` to ``buf_16``) from repair
+  and beside slow SRAM inputs, 10 hold delay cells (``dlygate4sd3_1``) and 8 clock buffers
+  (``clkbuf_4`` to ``clkbuf_16``, a twin of an overloaded clock driver among them);
 - 20 cells removed: port-register clock balance buffers that the revised RC leaves surplus;
 - 186 cells resized, most one drive up (buffers, scan flops, small gates), and 93 of them
   moved to the nearest free sites;
 - in all 409 changes, 0.73% of the frozen cells, against the 5% that the ECO may change.
 
-No instance of a banned cell is left (``make check-banned`` on run 12a's ECO netlist). The views of the
+No instance of a banned cell is left (0 of 53,335 standard cells, ``make check-banned`` in
+run 13). The views of the
 ECO level differ from the frozen level's in the cells above, their routing, and the revised
 extraction behind the Liberty models and SPEF.

@@ -158,3 +158,23 @@ has a short record beside this file.
      - not read
      - 483,329
      - 12_eco_signoff.rst
+   * - release run, make signoff, frozen level (run 13)
+     - 307a033
+     - GDS, views, whole signoff run, own checks; SIGNOFF PASS, --release PASS
+     - +0.328
+     - 0
+     - +0.401 (ss), +0.071 (ff)
+     - 0
+     - 0 (KLayout deck)
+     - 482,284
+     - 13_release_signoff.rst
+   * - release run, make signoff, ECO level (run 13)
+     - 307a033
+     - GDS, views, whole signoff run, own checks; SIGNOFF PASS
+     - +0.154 (revised kit)
+     - 0
+     - +0.341 (ss), +0.042 (ff)
+     - 0
+     - 0 (KLayout deck)
+     - 483,329
+     - 13_release_signoff.rst

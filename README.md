@@ -7,61 +7,63 @@ and reports the strongest cell of each search with its runner-up. It is one flat
 block, `cayambe_acq`, on sky130hd at 78.6432 MHz with eight 512 x 32 SRAMs, driven
 over AHB-Lite and reporting on a 64-bit valid/ready port.
 
-![routed layout, frozen level](runs/final.png)
+<img src="runs/final_eco.png" alt="routed layout, ECO level" width="600">
 
-The frozen level's routed design (run 11b): eight SRAMs in two rows, the lane groups, FFT
-and energy logic in the channel between them, and the host logic under the north pins.
+The ECO level's routed design (run 13): eight SRAMs in two rows, the lane groups, FFT and
+energy logic in the channel between them, and the host logic under the north pins.
 
 ## Release 1.0
 
-Release 1.0 is not yet cut. The code of record is commit `307a033`: two levels of one RTL
-(frozen at `884cb0a`) and one outline:
+Release 1.0 is the commit that carries this README and run 13's records. Its RTL, flow,
+constraints and configurations are those of commit `307a033`, at which run 13 ran; the
+commits after it change only `runs/`, `doc/integration.rst` and this README, and of those
+the flow reads only `runs/signoff.csv`, whose rows run 13 itself wrote. It holds two levels
+of one RTL (frozen at `884cb0a`) and one outline:
 
-- the **frozen level**, built by `make signoff-frozen`: **SIGNOFF PASS** in run 11b (29
-  checks passed, `lock` judged), and `signoff run --release` PASS on it (30 checks,
-  `record` among them);
+- the **frozen level**: **SIGNOFF PASS** (29 checks passed, `lock` judged), every own check
+  passing, and `signoff run --release` PASS (30 checks, `record` among them);
 - the **ECO level**, the frozen database repaired under the revised kit (banned cells,
-  wire capacitance +10% on met1 and met2, +6% on met3 to met5), built by `make eco`: not
-  signed off. Run 12a failed only `electrical` (4 pins of one net at 0.767 ns against
-  0.75 ns); run 12b, with the route patch stage that sized that net's driver up, had passed
-  every check that had reported (`electrical` 19 of 19, `frozen` 7 of 7, `lvs`) when its
-  machine was replaced, before `drc`, the verdict and the own checks were read.
+  wire capacitance +10% on met1 and met2, +6% on met3 to met5): **SIGNOFF PASS** (30 checks
+  passed, `lock` and `frozen` judged), every own check passing with no banned cell allowed,
+  and `signoff run --release` on it not yet run to its end at this commit.
 
-Run 13, one `make signoff SIGNOFF_RECORD=--record` at `307a033` from a clean checkout with
-the locked files beside it, rebuilds and signs off both levels; its figures are not in this
-commit.
-
-The kit update needs no RTL or test change, so the ECO applies no patch to the RTL or the
-bench and the project has no `eco/` folder. The chip takes the ECO level's views
-(`doc/integration.rst`).
+Both come from run 13, one `make signoff SIGNOFF_RECORD=--record` at `307a033` in a fresh
+clone with the locked files beside it and an empty build folder (4 h 16 min, exit 0;
+runs/13_release_signoff.rst). The kit update needs no RTL or test change, so the ECO applies
+no patch to the RTL or the bench and the project has no `eco/` folder. The chip takes the
+ECO level's views (`doc/integration.rst`).
 
 ## Targets
 
-Frozen figures are from run 11b, `make signoff-frozen SIGNOFF_RECORD=--record
-SIGNOFF_CORES=6` at commit `ebd028e`, in a clone with the locked files beside it; the
-frozen database rebuilt at `fd479c6` is byte for byte the same. ECO figures are from runs
-12a (`9c04154`) and 12b (`fd479c6`), `make eco-signoff SIGNOFF_RECORD=--record` in clones
-with the locked files beside them (runs/11_sram_input_signoff.rst,
-runs/12_eco_signoff.rst).
+Every figure is from run 13 at `307a033`: signoff's own report of each level, the clock and
+SRAM read reports and the project's own checks. The frozen database is byte for byte run
+11's (same MD5).
 
 | target | limit | frozen level | ECO level (revised kit) |
 |---|---|---|---|
-| setup, every corner, both modes | WNS >= 0 | +0.328 ns at ss, +15.8 ns in shift (11b) | +0.154 ns at ss (12b record) |
-| hold, every corner, both modes | >= 0 | +0.401 ss, +0.150 tt, +0.071 ff ns (11b) | +0.042 ns (12b record) |
-| acq_clk port registers | within 0.5 ns of the mean | 0.348 ns at ss (11b) | passed in 12a |
-| slew and load | 0.75 ns, Liberty loads | worst 0.438 ns, no miss (11b) | 4 pins at 0.767 ns (12a); 19 of 19 passed (12b) |
-| DRC, LVS, antennas | clean | clean (11b) | LVS and antennas clean (12b); DRC not read |
-| static IR drop | <= 3% per rail | 0.049% (11b) | not read |
-| banned cells | frozen: < 2%; ECO: none | 0 of 53,308 (11b) | 0 in 12a |
-| changed cells | ECO: <= 5% of the frozen cells | | 409, 0.73% (`make eco-changes`, 12b) |
-| sustained throughput | <= 4,200 cycles a satellite at 32 lanes | 4,097 normalised (11b) | same RTL |
-| outline | fixed at freeze | die 2,934.80 x 1,961.12 um (11b) | unchanged (`frozen`, 12a) |
-| cells | about 38,000 placed | 47,725 synthesised, 55,944 placed at LANES = 16 | 483,329 um2 of cells (12b) |
+| setup, every corner, both modes, 5% OCV | WNS >= 0 | +0.328 ns at ss; +15.802 ns in shift | +0.154 ns at ss; +15.789 ns in shift |
+| hold, every corner, both modes | >= 0 | +0.401 ss, +0.150 tt, +0.071 ff ns | +0.341 ss, +0.112 tt, +0.042 ff ns |
+| acq_clk port registers | within 0.5 ns of the mean | 0.348 ns at ss | 0.328 ns at ss |
+| slew and load | 0.75 ns, Liberty and SDC loads | worst 0.438 ns, no miss | worst 0.441 ns, no miss |
+| SRAM read outputs | <= 27.56 fF | no miss; worst half-cycle read +3.280 ns | no miss; worst half-cycle read +3.267 ns |
+| DRC, LVS, antennas | clean | clean (KLayout deck, Netgen, router) | clean |
+| static IR drop | <= 3% per rail | 0.049% (fed over all met5 straps) | 0.049% |
+| banned cells | frozen: < 2%; ECO: none | 0 of 53,308 | 0 of 53,335 |
+| hold buffers | < 8% of standard-cell area | 2.09% (982) | 2.11% (992) |
+| changed cells | ECO: <= 5% of the frozen cells | | 409, 0.73% (`make eco-changes`); signoff's goal 0.618% |
+| sustained throughput | <= 4,200 cycles a satellite at 32 lanes | 8,193 at 16 lanes = 4,096.5 | same RTL, 4,096.5 |
+| outline | 3:2, long edge north, fixed at freeze | die 2,934.80 x 1,961.12 um | unchanged (`frozen`) |
+| starting utilisation | 46% | 45.97% | 45.97% |
+| power (estimate, SRAMs from their typical view) | | 101.9 mW | 102.1 mW |
+| cell count | about 38,000 placed | 47,725 synthesised, 55,944 placed at LANES = 16 | 56,034 placed |
 
 ## Status
 
-Signed off: the frozen level (run 11b). Not signed off: the ECO level, and release 1.0,
-until a whole `make signoff` at one commit has given both levels' verdicts.
+Signed off: both levels, in one `make signoff` from a clean checkout (run 13). Nothing is
+pending: `signoff/pending` is empty. CI passes (696 s at `307a033`).
+
+Not done or not judged: signoff's DRC run notes that it did not check density, and it reads
+the SRAMs as black boxes; the views' read-back leaves out the SPEF at ff.
 
 Known weaknesses: six mutants survive (three shown equivalent under the interface's
 rules, one that only delays a report after an hresetn in mid-search, two that need 32
@@ -74,7 +76,10 @@ route after a wide repair left shorts against the kept wires (runs/08); only the
 patch, which touches a handful of nets, routes incrementally. The ECO counts placed cells
 as signoff does, with antenna diodes in `placed_cells` but not in `cells_added`, so its
 changed-share goal keeps the ECO's new diodes in the denominator; `make eco-changes`
-counts them as added.
+counts them as added. When the route patch finds no slow net it copies its input, and the
+copy keeps the input's older time, so each later make that walks the frozen level's stages
+(`make eco`, `make eco-changes`) runs the frozen route patch again, about 1.5 minutes with the
+same output (run 13).
 
 ## Hand-off views
 
@@ -87,7 +92,7 @@ ss and ff (the ECO's under the revised extraction rules), a stand-alone SDC of e
 with every value resolved and the reasons of the exceptions kept, and the north-edge pin
 order. The flow then reads each SDC in a bare `sta` session on the views alone, the LEF
 in OpenROAD beside the kit's technology LEF and the GDS in KLayout (`views_read.txt`);
-runs 11 and 12b built and read both sets. The integration notes (`doc/integration.rst`)
+run 13 built and read both sets; the SPEF at ff was not read back. The integration notes (`doc/integration.rst`)
 describe them.
 
 ## Required tools
