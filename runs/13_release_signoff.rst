@@ -159,7 +159,8 @@ met5 straps as supply pins), both Liberty models in OpenROAD (245 pins each) and
 KLayout (247 pin labels on their shapes). Not read: the SPEF at ff.
 
 ``signoff run signoff/cayambe_acq_eco.toml --release -j 8`` on the same build folder, once
-the record was written, had not reached its end at this record's first commit.
+the record was written: ``SIGNOFF PASS cayambe_acq_eco: 31 passed; not applicable: rebuilt,
+levels, faults`` (``record`` 19 of 19 against the rows just written).
 
 Seen in this run
 ----------------

@@ -170,7 +170,7 @@ has a short record beside this file.
      - 13_release_signoff.rst
    * - release run, make signoff, ECO level (run 13)
      - 307a033
-     - GDS, views, whole signoff run, own checks; SIGNOFF PASS
+     - GDS, views, whole signoff run, own checks; SIGNOFF PASS, --release PASS
      - +0.154 (revised kit)
      - 0
      - +0.341 (ss), +0.042 (ff)

@@ -25,7 +25,7 @@ of one RTL (frozen at `884cb0a`) and one outline:
 - the **ECO level**, the frozen database repaired under the revised kit (banned cells,
   wire capacitance +10% on met1 and met2, +6% on met3 to met5): **SIGNOFF PASS** (30 checks
   passed, `lock` and `frozen` judged), every own check passing with no banned cell allowed,
-  and `signoff run --release` on it not yet run to its end at this commit.
+  and `signoff run --release` PASS (31 checks, `record` among them).
 
 Both come from run 13, one `make signoff SIGNOFF_RECORD=--record` at `307a033` in a fresh
 clone with the locked files beside it and an empty build folder (4 h 16 min, exit 0;
