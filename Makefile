@@ -19,7 +19,7 @@ define run
 	@STAGE=$(basename $(notdir $(2))) $(1) $(2) > $(LOGS)/$(basename $(notdir $(2))).log 2>&1 || { tail -25 $(LOGS)/$(basename $(notdir $(2))).log; exit 1; }
 endef
 
-.PHONY: all ci model function early signoff signoff-frozen kit synth floorplan pdn place check clean FORCE
+.PHONY: all ci model word-order function early signoff signoff-frozen kit synth floorplan pdn place check clean FORCE
 all: place
 
 # continuous integration: the flow through placement, with its checks
@@ -105,16 +105,20 @@ clean:
 SIGNOFF = signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES)
 SIGNOFF_CORES = 8
 
-# The three parts run side by side, four threads each; then the revised kit, which the ECO configuration
+# The four parts run side by side, four threads each; then the revised kit, which the ECO configuration
 # names, and that configuration's lock and design checks.
 ci:
-	$(MAKE) --no-print-directory -j 3 -O model function early SIGNOFF_CORES=4 THREADS=4
+	$(MAKE) --no-print-directory -j 4 -O model word-order function early SIGNOFF_CORES=4 THREADS=4
 	$(MAKE) --no-print-directory kit-revised
 	signoff run signoff/$(DESIGN)_eco.toml --only lock,design --out build/signoff/eco_lock
 
 model:
 	python3 tests/test_model.py
 	python3 model/make_cases.py --check
+
+# partial-sum word order assertion, on the RTL and with the FFT's block read held back
+word-order:
+	python3 tests/psum_word_order.py
 
 function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function

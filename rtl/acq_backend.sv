@@ -2,7 +2,8 @@
 // and the report port.
 module acq_backend #(
   parameter int LANES = 16,
-  localparam int PASS_BITS = $clog2(128 / LANES)
+  localparam int PASS_BITS = $clog2(128 / LANES),
+  localparam int PATHS = LANES / 16
 ) (
   input  logic                 acq_clk,
   input  logic                 acq_rst_n,
@@ -26,7 +27,7 @@ module acq_backend #(
   output logic                 desc_ready,
   output logic [1:0]           grid_free,
 
-  output logic                 psum_rd_en,
+  output logic [1:0]           psum_rd_en,
   output logic [8:0]           psum_rd_addr,
   input  logic [31:0]          psum0_rd_data,
   input  logic [31:0]          psum1_rd_data,
@@ -44,18 +45,16 @@ module acq_backend #(
   logic [PASS_BITS-1:0] fft_pass;
   logic [1:0]           fft_index;
   logic                 fft_last;
-  logic signed [20:0]   fft0_re;
-  logic signed [20:0]   fft0_im;
-  logic signed [20:0]   fft1_re;
-  logic signed [20:0]   fft1_im;
+  logic [PATHS-1:0][20:0] fft_re;
+  logic [PATHS-1:0][20:0] fft_im;
 
   // energy and peak to the grid banks
-  logic                 energy_rd_en;
+  logic [1:0]           energy_rd_en;
   logic                 energy_rd_grid;
   logic [8:0]           energy_rd_addr;
   logic [31:0]          energy_rd_data0;
   logic [31:0]          energy_rd_data1;
-  logic                 energy_wr_en;
+  logic [1:0]           energy_wr_en;
   logic                 energy_wr_grid;
   logic [3:0]           energy_wr_mask;
   logic [8:0]           energy_wr_addr;
@@ -95,10 +94,8 @@ module acq_backend #(
     .out_pass      (fft_pass),
     .out_index     (fft_index),
     .out_last      (fft_last),
-    .out0_re       (fft0_re),
-    .out0_im       (fft0_im),
-    .out1_re       (fft1_re),
-    .out1_im       (fft1_im)
+    .out_re        (fft_re),
+    .out_im        (fft_im)
   );
 
   acq_energy #(
@@ -114,10 +111,8 @@ module acq_backend #(
     .in_pass    (fft_pass),
     .in_index   (fft_index),
     .in_last    (fft_last),
-    .in0_re     (fft0_re),
-    .in0_im     (fft0_im),
-    .in1_re     (fft1_re),
-    .in1_im     (fft1_im),
+    .in_re      (fft_re),
+    .in_im      (fft_im),
     .grid_scale (grid_scale),
     .rd_en      (energy_rd_en),
     .rd_grid    (energy_rd_grid),

@@ -1,11 +1,14 @@
-// Energy unit: squares the bins of both FFT paths, scales by the job's SCALE with
+// Energy unit: squares the bins of each FFT path, scales by the job's SCALE with
 // saturation at 65,535 and adds them into the grid of the block. Block 0 of a
 // pass writes the cells without a read, blocks 1 to 3 read, add with saturation
-// and write back through the byte mask. Path 0 goes to the group 0 macro of the
-// grid and path 1 to the group 1 macro, at the same address.
+// and write back through the byte mask. Lanes of group 0 go to the group 0 macro
+// of the grid and lanes of group 1 to the group 1 macro, each through the adder
+// beside that macro's read data. At 16 lanes one squaring pipeline feeds both
+// adders, and the lane's group chooses the macro that is read and written.
 module acq_energy #(
   parameter int LANES = 16,
-  localparam int PASS_BITS = $clog2(128 / LANES)
+  localparam int PASS_BITS = $clog2(128 / LANES),
+  localparam int PATHS = LANES / 16
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -18,18 +21,16 @@ module acq_energy #(
   input  logic [PASS_BITS-1:0] in_pass,
   input  logic [1:0]           in_index,
   input  logic                 in_last,
-  input  logic signed [20:0]   in0_re,
-  input  logic signed [20:0]   in0_im,
-  input  logic signed [20:0]   in1_re,
-  input  logic signed [20:0]   in1_im,
+  input  logic [PATHS-1:0][20:0] in_re,
+  input  logic [PATHS-1:0][20:0] in_im,
   input  logic [1:0][4:0]      grid_scale,
 
-  output logic                 rd_en,
+  output logic [1:0]           rd_en,
   output logic                 rd_grid,
   output logic [8:0]           rd_addr,
   input  logic [31:0]          rd_data0,
   input  logic [31:0]          rd_data1,
-  output logic                 wr_en,
+  output logic [1:0]           wr_en,
   output logic                 wr_grid,
   output logic [3:0]           wr_mask,
   output logic [8:0]           wr_addr,
@@ -40,9 +41,8 @@ module acq_energy #(
   output logic [1:0]           saturated
 );
 
-  localparam int         GROUP_LANES = LANES / 2;
-  localparam int         LANE_BITS = $clog2(GROUP_LANES);
-  localparam logic [3:0] LAST_LANE = 4'(GROUP_LANES - 1);
+  localparam int         LANE_BITS = $clog2(LANES / 2);
+  localparam logic [3:0] LAST_LANE = 4'd15;
   localparam int         TREE_ROWS = 42;
 
   // Rows of x * x for a 21-bit x. With y = x ^ sign (20 bits) the square is
@@ -126,26 +126,36 @@ module acq_energy #(
     .gated_clk   (gated_clk)
   );
 
-  // stage A, squares in carry-save form and the grid read
-  logic [1:0][41:0] tree0;
-  logic [1:0][41:0] tree1;
-  logic [41:0]      sum0_a;
-  logic [41:0]      carry0_a;
-  logic [41:0]      sum1_a;
-  logic [41:0]      carry1_a;
-  logic             upper_a;
-  logic             fresh_a;
-  logic             job_start_a;
-  logic             done_a;
+  // lane groups that a bin reads and writes
+  logic [1:0] in_groups;
 
-  assign tree0 = energy_tree(in0_re, in0_im);
-  assign tree1 = energy_tree(in1_re, in1_im);
+  if (PATHS == 1) begin : one_pipeline_groups
+    assign in_groups = in_lane[3] ? 2'b10 : 2'b01;
+  end
+  else begin : pipeline_per_group
+    assign in_groups = 2'b11;
+  end
+
+  // stage A, squares in carry-save form and the grid read
+  logic [PATHS-1:0][1:0][41:0] tree;
+  logic [PATHS-1:0][41:0]      sum_a;
+  logic [PATHS-1:0][41:0]      carry_a;
+  logic [1:0]                  groups_a;
+  logic                        upper_a;
+  logic                        fresh_a;
+  logic                        job_start_a;
+  logic                        done_a;
+
+  for (genvar path = 0; path < PATHS; path++) begin : square
+    assign tree[path] = energy_tree(in_re[path], in_im[path]);
+  end
 
   always_ff @(posedge gated_clk) begin
-    sum0_a <= tree0[0];
-    carry0_a <= tree0[1];
-    sum1_a <= tree1[0];
-    carry1_a <= tree1[1];
+    for (int path = 0; path < PATHS; path++) begin
+      sum_a[path] <= tree[path][0];
+      carry_a[path] <= tree[path][1];
+    end
+    groups_a <= in_groups;
     upper_a <= in_bin[3];
     fresh_a <= in_index == 2'd0;
     job_start_a <= in_pass == '0 && in_index == 2'd0 && in_lane == 4'd0 && in_bin == 4'd0;
@@ -155,17 +165,19 @@ module acq_energy #(
   end
 
   // stage B, energies
-  logic [41:0] energy0_b;
-  logic [41:0] energy1_b;
-  logic [8:0]  addr_b;
-  logic        upper_b;
-  logic        grid_b;
-  logic        fresh_b;
-  logic        done_b;
+  logic [PATHS-1:0][41:0] energy_b;
+  logic [1:0]             groups_b;
+  logic [8:0]             addr_b;
+  logic                   upper_b;
+  logic                   grid_b;
+  logic                   fresh_b;
+  logic                   done_b;
 
   always_ff @(posedge gated_clk) begin
-    energy0_b <= sum0_a + carry0_a;
-    energy1_b <= sum1_a + carry1_a;
+    for (int path = 0; path < PATHS; path++) begin
+      energy_b[path] <= sum_a[path] + carry_a[path];
+    end
+    groups_b <= groups_a;
     addr_b <= rd_addr;
     upper_b <= upper_a;
     grid_b <= rd_grid;
@@ -174,17 +186,19 @@ module acq_energy #(
   end
 
   // stage C, scaled energies
-  logic [16:0] scaled0_c;
-  logic [16:0] scaled1_c;
-  logic [8:0]  addr_c;
-  logic        upper_c;
-  logic        grid_c;
-  logic        fresh_c;
-  logic        done_c;
+  logic [PATHS-1:0][16:0] scaled_c;
+  logic [1:0]             groups_c;
+  logic [8:0]             addr_c;
+  logic                   upper_c;
+  logic                   grid_c;
+  logic                   fresh_c;
+  logic                   done_c;
 
   always_ff @(posedge gated_clk) begin
-    scaled0_c <= scale_down(energy0_b, grid_scale[grid_b]);
-    scaled1_c <= scale_down(energy1_b, grid_scale[grid_b]);
+    for (int path = 0; path < PATHS; path++) begin
+      scaled_c[path] <= scale_down(energy_b[path], grid_scale[grid_b]);
+    end
+    groups_c <= groups_b;
     addr_c <= addr_b;
     upper_c <= upper_b;
     grid_c <= grid_b;
@@ -192,22 +206,29 @@ module acq_energy #(
     done_c <= done_b;
   end
 
-  // saturating add of the old cell
-  logic [15:0] old0;
-  logic [15:0] old1;
-  logic [16:0] total0;
-  logic [16:0] total1;
-  logic [15:0] cell0;
-  logic [15:0] cell1;
-  logic        clipped;
+  // Saturating add of the old cell, one adder a lane group beside its macros' read
+  // data, so that the grid's read path sees no select. Only the adder that writes
+  // counts towards SATURATED.
+  logic [1:0][31:0] rd_data;
+  logic [1:0][15:0] new_cell;
+  logic [1:0]       clip;
+  logic             clipped;
 
-  assign old0 = fresh_c ? 16'd0 : (upper_c ? rd_data0[31:16] : rd_data0[15:0]);
-  assign old1 = fresh_c ? 16'd0 : (upper_c ? rd_data1[31:16] : rd_data1[15:0]);
-  assign total0 = {1'b0, old0} + {1'b0, scaled0_c[15:0]};
-  assign total1 = {1'b0, old1} + {1'b0, scaled1_c[15:0]};
-  assign cell0 = total0[16] ? 16'hFFFF : total0[15:0];
-  assign cell1 = total1[16] ? 16'hFFFF : total1[15:0];
-  assign clipped = scaled0_c[16] || scaled1_c[16] || total0[16] || total1[16];
+  assign rd_data = {rd_data1, rd_data0};
+
+  for (genvar group = 0; group < 2; group++) begin : adder
+    logic [16:0] scaled;
+    logic [15:0] old;
+    logic [16:0] total;
+
+    assign scaled = scaled_c[PATHS == 1 ? 0 : group];
+    assign old = fresh_c ? 16'd0 : (upper_c ? rd_data[group][31:16] : rd_data[group][15:0]);
+    assign total = {1'b0, old} + {1'b0, scaled[15:0]};
+    assign new_cell[group] = total[16] ? 16'hFFFF : total[15:0];
+    assign clip[group] = scaled[16] || total[16];
+  end
+
+  assign clipped = |(clip & groups_c);
 
   // The write of a cell is driven three cycles after its read. Bins k and k + 8
   // share a word and leave the FFT back to back, so only a distance of one
@@ -215,8 +236,8 @@ module acq_energy #(
   always_ff @(posedge gated_clk) begin
     wr_addr <= addr_c;
     wr_mask <= upper_c ? 4'b1100 : 4'b0011;
-    wr_data0 <= {cell0, cell0};
-    wr_data1 <= {cell1, cell1};
+    wr_data0 <= {new_cell[0], new_cell[0]};
+    wr_data1 <= {new_cell[1], new_cell[1]};
     wr_grid <= grid_c;
   end
 
@@ -229,8 +250,8 @@ module acq_energy #(
       valid_a <= 1'b0;
       valid_b <= 1'b0;
       valid_c <= 1'b0;
-      rd_en <= 1'b0;
-      wr_en <= 1'b0;
+      rd_en <= 2'b00;
+      wr_en <= 2'b00;
       job_start_b <= 1'b0;
       job_start_c <= 1'b0;
       grid_done <= 2'b00;
@@ -240,8 +261,8 @@ module acq_energy #(
       valid_a <= in_valid;
       valid_b <= valid_a;
       valid_c <= valid_b;
-      rd_en <= in_valid && in_index != 2'd0;
-      wr_en <= valid_c;
+      rd_en <= {2{in_valid && in_index != 2'd0}} & in_groups;
+      wr_en <= {2{valid_c}} & groups_c;
       job_start_b <= valid_a && job_start_a;
       job_start_c <= job_start_b;
       grid_done <= {2{valid_c && done_c}} & {grid_c, !grid_c};

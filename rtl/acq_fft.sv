@@ -1,43 +1,42 @@
-// FFT unit: reads each finished block of partial sums from P0 and P1, lane after
-// lane, and runs the two groups through their own FFT path in lockstep. The paths
-// only move on the gated clock, in whole frames of 16 cycles, so a block's read
-// starts on a frame boundary and two spare frames after the last block push its
-// final bins out before the clock stops.
+// FFT unit: reads each finished block of partial sums from P0 and P1 and runs it
+// through one FFT path per 16 lanes, lane after lane. At 16 lanes the one path
+// takes lanes 0 to 7 from P0 and lanes 8 to 15 from P1, at 32 lanes each group has
+// a path of its own. The paths only move on the gated clock, in whole frames of
+// 16 cycles, so a block's read starts on a frame boundary and two spare frames
+// after the last block push its final bins out before the clock stops.
 module acq_fft #(
   parameter int LANES = 16,
-  localparam int PASS_BITS = $clog2(128 / LANES)
+  localparam int PASS_BITS = $clog2(128 / LANES),
+  localparam int PATHS = LANES / 16
 ) (
-  input  logic                 clk,
-  input  logic                 rst_n,
-  input  logic                 scan_en,
+  input  logic                             clk,
+  input  logic                             rst_n,
+  input  logic                             scan_en,
 
-  input  logic                 blk_valid,
-  input  logic                 blk_half,
-  input  logic [PASS_BITS-1:0] blk_pass,
-  input  logic [1:0]           blk_index,
-  input  logic                 blk_grid,
-  input  logic                 blk_last,
+  input  logic                             blk_valid,
+  input  logic                             blk_half,
+  input  logic [PASS_BITS-1:0]             blk_pass,
+  input  logic [1:0]                       blk_index,
+  input  logic                             blk_grid,
+  input  logic                             blk_last,
 
-  output logic                 psum_rd_en,
-  output logic [8:0]           psum_rd_addr,
-  input  logic [31:0]          psum0_rd_data,
-  input  logic [31:0]          psum1_rd_data,
+  output logic [1:0]                       psum_rd_en,
+  output logic [8:0]                       psum_rd_addr,
+  input  logic [31:0]                      psum0_rd_data,
+  input  logic [31:0]                      psum1_rd_data,
 
-  output logic                 out_valid,
-  output logic [3:0]           out_bin,
-  output logic [3:0]           out_lane,
-  output logic                 out_grid,
-  output logic [PASS_BITS-1:0] out_pass,
-  output logic [1:0]           out_index,
-  output logic                 out_last,
-  output logic signed [20:0]   out0_re,
-  output logic signed [20:0]   out0_im,
-  output logic signed [20:0]   out1_re,
-  output logic signed [20:0]   out1_im
+  output logic                             out_valid,
+  output logic [3:0]                       out_bin,
+  output logic [3:0]                       out_lane,
+  output logic                             out_grid,
+  output logic [PASS_BITS-1:0]             out_pass,
+  output logic [1:0]                       out_index,
+  output logic                             out_last,
+  output logic [PATHS-1:0][20:0]           out_re,
+  output logic [PATHS-1:0][20:0]           out_im
 );
 
-  localparam int         GROUP_LANES = LANES / 2;
-  localparam logic [3:0] LAST_LANE = 4'(GROUP_LANES - 1);
+  localparam logic [3:0] LAST_LANE = 4'd15;
   localparam int         LATENCY = 21;
   localparam int         INFO_BITS = PASS_BITS + 4;
 
@@ -109,8 +108,15 @@ module acq_fft #(
     end
   end
 
-  assign psum_rd_en = reading;
-  assign psum_rd_addr = {read_half, read_lane, read_point};
+  // At 16 lanes the lane's top bit picks the macro, so each port 1 reads half the block.
+  if (PATHS == 1) begin : one_path_read
+    assign psum_rd_en = {reading && read_lane[3], reading && !read_lane[3]};
+    assign psum_rd_addr = {read_half, 1'b0, read_lane[2:0], read_point};
+  end
+  else begin : path_per_group_read
+    assign psum_rd_en = {2{reading}};
+    assign psum_rd_addr = {read_half, read_lane, read_point};
+  end
 
   // frame phase and run control
   assign run = in_valid || flush != 6'd0;
@@ -150,26 +156,42 @@ module acq_fft #(
     .gated_clk   (gated_clk)
   );
 
-  // the two paths
-  acq_fft_path u_path0 (
-    .clk    (gated_clk),
-    .rst_n  (rst_n),
-    .phase  (phase),
-    .in_re  (psum0_rd_data[15:0]),
-    .in_im  (psum0_rd_data[31:16]),
-    .out_re (out0_re),
-    .out_im (out0_im)
-  );
+  // paths
+  logic [1:0][31:0] path_in;
 
-  acq_fft_path u_path1 (
-    .clk    (gated_clk),
-    .rst_n  (rst_n),
-    .phase  (phase),
-    .in_re  (psum1_rd_data[15:0]),
-    .in_im  (psum1_rd_data[31:16]),
-    .out_re (out1_re),
-    .out_im (out1_im)
-  );
+  if (PATHS == 1) begin : one_path_input
+    logic [1:0] select_line;
+
+    // The P0/P1 select follows the read by two cycles and acts after the read
+    // capture flops, so it never sits on the macros' half-cycle read path.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        select_line <= 2'b00;
+      end
+      else begin
+        select_line <= {select_line[0], read_lane[3]};
+      end
+    end
+
+    assign path_in[0] = select_line[1] ? psum1_rd_data : psum0_rd_data;
+    assign path_in[1] = '0;
+  end
+  else begin : path_per_group_input
+    assign path_in[0] = psum0_rd_data;
+    assign path_in[1] = psum1_rd_data;
+  end
+
+  for (genvar path = 0; path < PATHS; path++) begin : fft_path
+    acq_fft_path u_path (
+      .clk    (gated_clk),
+      .rst_n  (rst_n),
+      .phase  (phase),
+      .in_re  (path_in[path][15:0]),
+      .in_im  (path_in[path][31:16]),
+      .out_re (out_re[path]),
+      .out_im (out_im[path])
+    );
+  end
 
   // output valid follows the input by the path latency
   logic [LATENCY-1:0] valid_line;

@@ -1,17 +1,18 @@
 // Grid banks: grid A in G0 (group 0) and G1 (group 1), grid B in G2 and G3.
 // Port 0 takes the energy writes, port 1 the energy reads of the grid being
 // accumulated and the peak reads of the finished one, which is always the other
-// grid.
+// grid. Energy reads and writes select each macro by its lane group, since at
+// 16 lanes the two groups of a grid are written at different times.
 module acq_grid (
   input  logic        clk,
   input  logic        rst_n,
 
-  input  logic        energy_rd_en,
+  input  logic [1:0]  energy_rd_en,
   input  logic        energy_rd_grid,
   input  logic [8:0]  energy_rd_addr,
   output logic [31:0] energy_rd_data0,
   output logic [31:0] energy_rd_data1,
-  input  logic        energy_wr_en,
+  input  logic [1:0]  energy_wr_en,
   input  logic        energy_wr_grid,
   input  logic [3:0]  energy_wr_mask,
   input  logic [8:0]  energy_wr_addr,
@@ -38,11 +39,11 @@ module acq_grid (
     logic energy_here;
 
     assign peak_here = peak_rd_en && peak_rd_grid == GRID;
-    assign energy_here = energy_rd_en && energy_rd_grid == GRID;
+    assign energy_here = energy_rd_en[GROUP] && energy_rd_grid == GRID;
 
     acq_sram u_sram (
       .clk              (clk),
-      .port0_select     (energy_wr_en && energy_wr_grid == GRID),
+      .port0_select     (energy_wr_en[GROUP] && energy_wr_grid == GRID),
       .port0_write      (1'b1),
       .port0_byte_mask  (energy_wr_mask),
       .port0_address    (energy_wr_addr),

@@ -34,7 +34,7 @@ module acq_search #(
   output logic                 desc_snap_seq,
   input  logic                 desc_ready,
   input  logic [1:0]           grid_free,
-  input  logic                 psum_rd_en,
+  input  logic [1:0]           psum_rd_en,
   input  logic [8:0]           psum_rd_addr,
   output logic [31:0]          psum0_rd_data,
   output logic [31:0]          psum1_rd_data,
@@ -250,6 +250,7 @@ module acq_search #(
   // partial sums
   acq_psum psum (
     .clk            (acq_clk),
+    .rst_n          (acq_rst_n),
     .group0_select  (group0_select),
     .group0_address (group0_address),
     .group0_data    (group0_data),

@@ -198,7 +198,7 @@ module cayambe_acq #(
   logic        desc_snap_seq;
   logic        desc_ready;
   logic [1:0]  grid_free;
-  logic        psum_rd_en;
+  logic [1:0]  psum_rd_en;
   logic [8:0]  psum_rd_addr;
   logic [31:0] psum0_rd_data;
   logic [31:0] psum1_rd_data;
