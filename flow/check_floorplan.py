@@ -47,15 +47,37 @@ die, core = block.getDieArea(), block.getCoreArea()
 # utilisation at floorplan: synthesised cell area and macros over the core
 stat = open(f"{build}/synth_stat.txt").read()
 total = float(re.search(r"Chip area for module '\\?\w+': ([\d.]+)", stat).group(1))
-sram_area = sum(float(area) for area in re.findall(
-    rf"^\s+\d+\s+([\d.E+]+)\s+{settings['SRAM']}\s*$", stat, re.M))
+srams = sum(int(count) for count in re.findall(rf"^\s+(\d+)\s+[\d.E+]+\s+{settings['SRAM']}\s*$", stat, re.M))
 macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
 macro_area = sum(um(m.getMaster().getWidth()) * um(m.getMaster().getHeight()) for m in macros)
-cell_area = total - sram_area
+if srams != len(macros):
+    error(f"{srams} {settings['SRAM']} in synth_stat.txt, {len(macros)} macros in the database")
+
+# The report gives the SRAM area to three digits only, so we take the macros' area from the database.
+cell_area = total - macro_area
 utilisation = 100 * (cell_area + macro_area) / (um(core.dx()) * um(core.dy()))
 print(f"utilisation {utilisation:.2f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
       f"core {um(core.dx()):.2f} x {um(core.dy()):.2f} um)")
-if abs(utilisation - number("CORE_UTILISATION")) > 1:
+
+# outline against the freeze
+to_dbu = lambda value: int(round(value * dbu))
+text = lambda box: f"{um(box[2] - box[0]):.2f} x {um(box[3] - box[1]):.2f} um at {um(box[0]):.2f}, {um(box[1]):.2f}"
+if settings["FROZEN_CORE"]:
+    # The chip's floorplan holds the outline of the release 1.0 freeze, and an outline derived again
+    # from CORE_UTILISATION would be narrower than the SRAM row, so utilisation is only reported.
+    site = next(iter(block.getRows())).getSite()
+    margin_x = round(to_dbu(number("DIE_MARGIN")) / site.getWidth()) * site.getWidth()
+    margin_y = round(to_dbu(number("DIE_MARGIN")) / site.getHeight()) * site.getHeight()
+    width, height = (to_dbu(float(value)) for value in settings["FROZEN_CORE"].split())
+    frozen_core = (margin_x, margin_y, margin_x + width, margin_y + height)
+    frozen_die = (0, 0, frozen_core[2] + margin_x, frozen_core[3] + margin_y)
+    print(f"outline: die {text(corners(die))}, core {text(corners(core))}; frozen die {text(frozen_die)}, "
+          f"core {text(frozen_core)}")
+    if corners(die) != frozen_die:
+        error(f"die {text(corners(die))} is not the frozen {text(frozen_die)}")
+    if corners(core) != frozen_core:
+        error(f"core {text(corners(core))} is not the frozen {text(frozen_core)}")
+elif abs(utilisation - number("CORE_UTILISATION")) > 1:
     error(f"utilisation {utilisation:.2f}% is not {settings['CORE_UTILISATION']} +- 1%")
 if um(core.dx()) < number("CORE_MIN_WIDTH"):
     error(f"core {um(core.dx()):.2f} um wide, under {settings['CORE_MIN_WIDTH']}")

@@ -35,7 +35,8 @@ CLOCK_GATE_CELL = sky130_fd_sc_hd__sdlclkp
 # floorplan
 SITE = unithd
 CORE_UTILISATION = 46
-# core width and height in um, fixed at RTL freeze from the utilisation above
+# core width and height in um, fixed at the release 1.0 RTL freeze from the utilisation above and
+# kept since: the chip's floorplan holds this outline, and the SRAM row needs its width
 FROZEN_CORE = 2923.76 1950.24
 ASPECT = 1.5
 DIE_MARGIN = 5.52

@@ -73,7 +73,9 @@ def main():
     parser.add_argument("--aspect", type=float, default=1.5)
     parser.add_argument("--aspect-tolerance-pct", type=float, default=1.0)
     parser.add_argument("--frozen-die", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
-                        help="die outline fixed at RTL freeze, in um")
+                        help="die outline fixed at RTL freeze, in um; utilisation is then only reported")
+    parser.add_argument("--frozen-core", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="core fixed at RTL freeze, in um")
     args = parser.parse_args()
 
     areas = liberty_areas(args.liberty)
@@ -109,15 +111,19 @@ def main():
           f"macros {len(macros)}, {macro_area:.1f} um2")
 
     problems = []
-    if abs(utilisation - args.utilisation_pct) > args.tolerance_points:
+    if not args.frozen_die and abs(utilisation - args.utilisation_pct) > args.tolerance_points:
         problems.append(f"utilisation off {args.utilisation_pct}% by more than {args.tolerance_points} point")
     if die_w < die_h:
         problems.append("long edge is not north")
     if abs(aspect / args.aspect - 1.0) > args.aspect_tolerance_pct / 100.0:
         problems.append(f"aspect off {args.aspect:g} by more than {args.aspect_tolerance_pct}%")
-    if args.frozen_die and (abs(die_w - args.frozen_die[0]) > 0.005 or abs(die_h - args.frozen_die[1]) > 0.005):
-        problems.append(f"die differs from the frozen {args.frozen_die[0]:.2f} x {args.frozen_die[1]:.2f} um")
-    figure = f"utilisation {utilisation:.2f}%, die {die_w:.1f} x {die_h:.1f} um, aspect {aspect:.4f}"
+
+    # frozen sizes in database units, so that one grid step differs
+    for name, box, frozen in (("die", die, args.frozen_die), ("core", core, args.frozen_core)):
+        if frozen and (box.dx(), box.dy()) != tuple(int(round(value * dbu)) for value in frozen):
+            problems.append(f"{name} {box.dx() / dbu:.3f} x {box.dy() / dbu:.3f} um is not the frozen "
+                            f"{frozen[0]:.3f} x {frozen[1]:.3f} um")
+    figure = f"utilisation {utilisation:.2f}%, die {die_w:.2f} x {die_h:.2f} um, aspect {aspect:.4f}"
     finish(NAME, not problems, "; ".join([figure] + problems))
 
 

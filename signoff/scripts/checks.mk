@@ -8,6 +8,8 @@ SCAN_CHAINS       ?= build/cayambe_acq/scan_chains.txt
 HOLD_BUFFER_LIST  ?=
 SRAM_MODEL        ?= tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
 SCAN_SIMULATOR    ?= icarus
+# The chip's floorplan holds the die of the release 1.0 freeze, and a die derived again from 46%
+# would be narrower than the SRAM row, so the outline check holds these sizes and only reports utilisation.
 FROZEN_DIE        ?= 2934.80 1961.12
 CHECKS_WORK       ?= build/cayambe_acq/checks
 BANNED_LIMIT_PCT  ?= 2.0
@@ -25,7 +27,8 @@ check-hold:
 
 # die and core are fixed at the floorplan, so the final database serves as well
 check-outline:
-	$(ODB_PYTHON) $(OWN_CHECKS_DIR)/check_outline.py $(DB) --area-report $(SYNTH_AREA_REPORT) --frozen-die $(FROZEN_DIE)
+	$(ODB_PYTHON) $(OWN_CHECKS_DIR)/check_outline.py $(DB) --area-report $(SYNTH_AREA_REPORT) --frozen-die $(FROZEN_DIE) \
+	    --frozen-core $(FROZEN_CORE)
 
 check-xcheck:
 	python3 $(OWN_CHECKS_DIR)/check_xcheck.py $(NETLIST) --sram-model $(SRAM_MODEL) --work $(CHECKS_WORK)/xcheck
