@@ -34,24 +34,7 @@ while {[gets $file line] >= 0} {
 }
 close $file
 
-# path groups
-proc found {kind pattern} {
-    set objects [get_$kind -quiet $pattern]
-    if {![llength $objects]} { error "no $kind match $pattern" }
-    return $objects
-}
-
-# The lane groups end at the data pins, so the scan hops between lane registers stay out.
-set lanes search.group*.cluster*.lane*.lane
-set groups [list \
-    sram_reads [list -through [found pins *macro/dout*]] \
-    broadcast [list -to [found cells search.group*.cluster*]] \
-    replica_to_clusters [list -from [found cells search.code.replica*_reg]] \
-    replica_to_lanes [list -from [found cells search.group*.cluster*.copy_replica*] -to [found pins $lanes.tree_*/D]] \
-    accumulators [list -from [found cells $lanes.sum_*] -to [found pins $lanes.sum_*/D]] \
-    inputs [list -from [all_inputs -no_clocks]] \
-    outputs [list -to [all_outputs]] \
-    all {}]
+source flow/path_groups.tcl
 
 set lines [list "corner $corner" "rules $rules" [format "wire_cap_pf %.3f" $wire_cap]]
 foreach {group selection} $groups {
