@@ -89,7 +89,7 @@ $(BUILD)/route.odb: $(BUILD)/route.stamp
 # a repair round on the routed database's extracted parasitics, with an incremental route
 route_repair: $(BUILD)/route_repair.odb
 $(BUILD)/route_repair.stamp: FORCE | $(ROUTE_REPAIR_INPUT)
-	$(call stamp,flow/route_repair.tcl flow/extract.tcl $(BACKEND_FILES) $(RC_RULES_SLOW) $(RC_RULES_FAST) $(ROUTE_REPAIR_INPUT),$(ROUTE_REPAIR_SETTINGS))
+	$(call stamp,flow/route_repair.tcl flow/route_round.tcl flow/extract.tcl $(BACKEND_FILES) $(RC_RULES_SLOW) $(RC_RULES_FAST) $(ROUTE_REPAIR_INPUT),$(ROUTE_REPAIR_SETTINGS))
 $(BUILD)/route_repair.odb: $(BUILD)/route_repair.stamp
 	$(call run,EXTRACT_DB=$(ROUTE_REPAIR_INPUT) EXTRACT_PREFIX=$(BUILD)/route $(OPENROAD_BACKEND),flow/extract.tcl)
 	$(call run,$(OPENROAD_BACKEND),flow/route_repair.tcl)
@@ -98,7 +98,7 @@ $(BUILD)/route_repair.odb: $(BUILD)/route_repair.stamp
 # a second round on the repaired route's extracted parasitics
 route_fix: $(BUILD)/route_fix.odb
 $(BUILD)/route_fix.stamp: FORCE | $(BUILD)/route_repair.odb
-	$(call stamp,flow/route_fix.tcl flow/extract.tcl $(BACKEND_FILES) $(RC_RULES_SLOW) $(RC_RULES_FAST) $(BUILD)/route_repair.odb,$(ROUTE_FIX_SETTINGS))
+	$(call stamp,flow/route_fix.tcl flow/route_round.tcl flow/extract.tcl $(BACKEND_FILES) $(RC_RULES_SLOW) $(RC_RULES_FAST) $(BUILD)/route_repair.odb,$(ROUTE_FIX_SETTINGS))
 $(BUILD)/route_fix.odb: $(BUILD)/route_fix.stamp
 	$(call run,EXTRACT_DB=$(BUILD)/route_repair.odb EXTRACT_PREFIX=$(BUILD)/route_repair $(OPENROAD_BACKEND),flow/extract.tcl)
 	$(call run,$(OPENROAD_BACKEND),flow/route_fix.tcl)
@@ -108,7 +108,7 @@ $(BUILD)/route_fix.odb: $(BUILD)/route_fix.stamp
 # incremental route of their cells' nets
 route_patch: $(BUILD)/route_patch.odb
 $(BUILD)/route_patch.stamp: FORCE | $(BUILD)/route_fix.odb
-	$(call stamp,flow/route_patch.tcl flow/extract.tcl $(BACKEND_FILES) $(RC_RULES_SLOW) $(RC_RULES_FAST) $(BUILD)/route_fix.odb,$(ROUTE_PATCH_SETTINGS))
+	$(call stamp,flow/route_patch.tcl flow/route_round.tcl flow/extract.tcl $(BACKEND_FILES) $(RC_RULES_SLOW) $(RC_RULES_FAST) $(BUILD)/route_fix.odb,$(ROUTE_PATCH_SETTINGS))
 $(BUILD)/route_patch.odb: $(BUILD)/route_patch.stamp
 	$(call run,EXTRACT_DB=$(BUILD)/route_fix.odb EXTRACT_PREFIX=$(BUILD)/route_fix $(OPENROAD_BACKEND),flow/extract.tcl)
 	$(call run,$(OPENROAD_BACKEND),flow/route_patch.tcl)

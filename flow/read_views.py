@@ -31,21 +31,22 @@ def statements(path):
     return [line for line in re.sub(r"\\\n\s*", " ", text).splitlines() if line and not line.startswith("#")]
 
 
-def timing(mode):
-    check.mkdir(parents=True, exist_ok=True)
-    logs.mkdir(parents=True, exist_ok=True)
-    written = check / f"handoff_{mode}.sdc"
+def sta_read(mode, corner):
+    """One corner's reading of a mode's SDC: its record lines, problems, log and drivers without parasitics."""
+    liberty = os.environ[{"ss": "LIB_SLOW", "ff": "LIB_FAST"}[corner]]
+    written = check / f"handoff_{mode}_{corner}.sdc"
     written.unlink(missing_ok=True)
-    script = check / f"sdc_read_{mode}.tcl"
+    script = check / f"sdc_read_{mode}_{corner}.tcl"
     script.write_text(f"""\
-read_liberty {os.environ['LIB_SLOW']}
+read_liberty {liberty}
 read_liberty {os.environ['SRAM_LIB']}
 read_verilog {view('.v')}
 link_design {design}
-read_spef {view('_ss.spef')}
+read_spef {view(f'_{corner}.spef')}
 read_sdc {view(f'_{mode}.sdc')}
 write_sdc -no_timestamp {written}
 check_setup -verbose
+report_parasitic_annotation
 report_checks -path_delay max -digits 3
 report_checks -path_delay min -digits 3
 report_tns -max -digits 3
@@ -56,7 +57,7 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 puts "sdc read: done"
 """)
-    log = logs / f"sdc_read_{mode}.log"
+    log = logs / f"sdc_read_{mode}_{corner}.log"
     with open(log, "w") as out:
         result = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", "4", "-exit", str(script)],
                                 stdout=out, stderr=subprocess.STDOUT, timeout=1800)
@@ -66,6 +67,19 @@ puts "sdc read: done"
         problems.append(f"sta exited with {result.returncode}")
     if "sdc read: done" not in lines:
         problems.append("sta stopped before the end of its script")
+
+    # A driver with part of its net's parasitics means a SPEF read only in part. Drivers without
+    # any are the open outputs (dummy clock loads, unused SRAM outputs and tie cells), which timing()
+    # holds to the same count at each corner.
+    annotation = {}
+    for line in lines:
+        match = re.match(r"Found (\d+) (unannotated|partially unannotated) drivers", line)
+        if match:
+            annotation[match.group(2)] = int(match.group(1))
+    if len(annotation) != 2:
+        problems.append("no parasitic annotation report in the sta log")
+    elif annotation["partially unannotated"]:
+        problems.append(f"{annotation['partially unannotated']} drivers with part of their parasitics")
 
     # Both sessions write the constraints as OpenSTA holds them, so the hand-off SDC must give
     # back exactly what the flow SDC gave on the routed block.
@@ -77,17 +91,41 @@ puts "sdc read: done"
         problems.append(f"constraints differ from the flow SDC's: {len(missing)} commands missing, {len(extra)} added")
         problems += [f"  missing: {line}" for line in missing[:10]] + [f"  added: {line}" for line in extra[:10]]
 
-    record = [f"# {view(f'_{mode}.sdc').name} read by sta on {view('.v').name}, {view('_ss.spef').name},",
-              f"# {Path(os.environ['LIB_SLOW']).name} and {Path(os.environ['SRAM_LIB']).name}",
+    record = [f"# {view(f'_{mode}.sdc').name} read by sta on {view('.v').name}, {view(f'_{corner}.spef').name},",
+              f"# {Path(liberty).name} and {Path(os.environ['SRAM_LIB']).name}",
               f"# constraints as read: {len(handoff)} commands of write_sdc, "
               + ("the same as the flow SDC's" if not (missing or extra) else "different from the flow SDC's"),
               f"# unmatched objects, errors: {len([line for line in lines if UNREAD.search(line)])}",
+              f"# drivers without parasitics: {annotation.get('unannotated', 'not reported')}, "
+              f"with part of them: {annotation.get('partially unannotated', 'not reported')}",
               "", *lines[-7:]]
+    return record, [f"{corner}: {problem}" for problem in problems], log, annotation.get("unannotated")
+
+
+def timing(mode):
+    check.mkdir(parents=True, exist_ok=True)
+    logs.mkdir(parents=True, exist_ok=True)
+    record = []
+    problems = []
+    unannotated = {}
+    for corner in corners:
+        lines, found, log, unannotated[corner] = sta_read(mode, corner)
+        record += ([""] if record else []) + lines
+        problems += found
+        if found:
+            problems.append(f"{corner}: full log {log}")
+
+    # The SPEF of each corner comes from one extraction of one layout, so each leaves the same drivers
+    # without parasitics; more at one corner means its SPEF was read only in part.
+    if len(set(unannotated.values())) != 1:
+        problems.append("drivers without parasitics differ between the corners: "
+                        + ", ".join(f"{'no count' if count is None else count} at {corner}"
+                                  for corner, count in unannotated.items()))
     (views / f"sdc_read_{mode}.log").write_text("\n".join(record) + "\n")
     print("\n".join(record))
     if problems:
         print("\n".join(problems))
-        fail(f"{view(f'_{mode}.sdc').name} does not read cleanly on the views (full log {log})")
+        fail(f"{view(f'_{mode}.sdc').name} does not read cleanly on the views")
 
 
 def abstract():
@@ -306,13 +344,13 @@ def report():
             problems.append(f"{len(unlabelled)} LEF pins without a GDS label on their shape: {' '.join(unlabelled[:10])}")
 
     # timing reads
-    lines += ["", "SDC read in sta on the views:"]
+    lines += ["", "SDC read in sta on the views, with the SPEF of each corner:"]
     for mode in modes:
         record = (views / f"sdc_read_{mode}.log").read_text().splitlines()
-        lines += [line.lstrip("# ") for line in record if line.startswith("# constraints")]
-        lines[-1] = f"{mode}: {lines[-1]}"
-
-    lines += ["", "Not read here: the SPEF at ff (the sta reads use ss)."]
+        found = [line.lstrip("# ") for line in record if line.startswith("# constraints")]
+        if len(found) != len(corners):
+            problems.append(f"sdc_read_{mode}.log holds {len(found)} corner readings, not {len(corners)}")
+        lines += [f"{mode} at {corner}: {line}" for corner, line in zip(corners, found)]
     lines += ["", "Problems:" if problems else "No problems.", *problems]
     (views / "views_read.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))

@@ -1,33 +1,13 @@
 # Second post-route round, on the extracted parasitics of the repaired route: overloaded clock
 # drivers get a twin, slow SRAM inputs a buffer beside the pin, slew and load are repaired
 # again, and every signal net is routed again
-source flow/corners.tcl
-load_corners $build/route_repair.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
-foreach corner {ss ff} {
-    read_spef -corner $corner $build/route_repair_$corner.spef
-}
-set reports $build/reports
+source flow/route_round.tcl
+open_round $build/route_repair.odb $build/route_repair route_repaired
 set block [ord::get_db_block]
-report_stage route_repaired
-sta::redirect_string_begin
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-set electrical [sta::redirect_string_end]
-set file [open $reports/route_repaired_electrical.rpt w]
-puts $file $electrical
-close $file
-puts "electrical misses before the round: [regexp -all -line {\(VIOLATED\)} $electrical]"
-foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENT) {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+report_electrical route_repaired
 
 # placement before the round
-remove_fillers
-set placed {}
-foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
-}
+set placed [start_round]
 global_route -start_incremental
 
 # Halves of {iterm x y} items along their wider side
@@ -152,39 +132,14 @@ estimate_parasitics -placement
 repair_design_unheld [held_ports] -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_hold $::env(ROUTE_REPAIR_HOLD_MARGIN)
 
-# Only new and resized cells move in legalisation.
-set statuses {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $placed $name]} continue
-    lassign [dict get $placed $name] master x y status
-    if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq [list $x $y]} {
-        dict set statuses $name $status
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-dict for {name status} $statuses {
-    [$block findInst $name] setPlacementStatus $status
-}
-check_placement -verbose
-global_connect
+# legalisation and the incremental global route
+set statuses [legalise $placed]
 global_route -end_incremental -congestion_report_file $reports/route_fix_congestion.rpt
 
 # Every signal net is routed again on its guides, as in the first round.
-set rewired 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr rewired
-    }
-}
+set rewired [unroute_signal_nets]
 puts "route fix: [expr {[llength [$block getInsts]] - [dict size $statuses]}] cells new, resized or moved, $rewired nets to route again"
 
-# filler and the detailed route
-place_filler
-check_supply_pins
-set markers [route_with_antennas $reports/route_fix_drc.rpt]
-puts "route fix: $markers DRC markers, [check_antennas -report_file $reports/route_fix_antennas.rpt] antenna nets"
+fill_and_route route_fix "route fix"
 check_supply_pins
 write_db $build/route_fix.odb

@@ -7,18 +7,11 @@
 # signal net again, so a net can come out of that route a little slower than it was judged:
 # the ECO level's route fix left one read-data net of backend.u_grid.macro[2] at 0.77 ns
 # against 0.75 (run 12). Here the judgement is made on the wires that go to sign-off.
-source flow/corners.tcl
+source flow/route_round.tcl
 set input $build/route_fix.odb
 set output $build/route_patch.odb
-load_corners $input
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
-foreach corner {ss ff} {
-    read_spef -corner $corner $build/route_fix_$corner.spef
-}
-set reports $build/reports
+open_round $input $build/route_fix route_fixed
 set block [ord::get_db_block]
-report_stage route_fixed
 
 # A load miss is not what this step mends: it stops.
 sta::redirect_string_begin
@@ -81,18 +74,14 @@ dict for {name slew} $clock_nets { puts "route patch: clock net of $name at $sle
 if {[dict size $drivers] == 0} {
     set_max_transition $limit [current_design]
     puts "route patch: no net slower than $tight ns; the database goes on unchanged"
-    file copy -force $input $output
+    # A plain cp gives the copy a fresh time: a copy with the input's time would be older than
+    # the stage's stamp, and each make would run the stage again.
+    exec cp $input $output
     exit
 }
 
-foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENT) {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-remove_fillers
-set placed {}
-foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
-}
+# placement before the patch
+set placed [start_round]
 global_route -start_incremental
 
 # Each driver goes one size up within its own cell, while one is left that is not barred;
@@ -148,23 +137,8 @@ for {set round 1} {$round <= 3 && [dict size $drivers]} {incr round} {
 set_max_transition $limit [current_design]
 if {[dict size $drivers]} { error "route patch: [dict size $drivers] drivers still slow after three rounds" }
 
-# Only the new and resized cells move in legalisation.
-set statuses {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $placed $name]} continue
-    lassign [dict get $placed $name] master x y status
-    if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq [list $x $y]} {
-        dict set statuses $name $status
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-dict for {name status} $statuses {
-    [$block findInst $name] setPlacementStatus $status
-}
-check_placement -verbose
-global_connect
+# legalisation
+set statuses [legalise $placed]
 
 # The nets of every cell that changed or moved lose their wires and are routed again.
 set nets {}
@@ -182,11 +156,7 @@ dict for {name net} $nets {
 puts "route patch: [expr {[llength [$block getInsts]] - [dict size $statuses]}] cells new, resized or moved, [dict size $nets] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/route_patch_congestion.rpt
 
-place_filler
-check_supply_pins
-set markers [route_with_antennas $reports/route_patch_drc.rpt]
-set antennas [check_antennas -report_file $reports/route_patch_antennas.rpt]
-puts "route patch: $markers DRC markers, $antennas antenna nets"
+lassign [fill_and_route route_patch "route patch"] markers antennas
 if {$markers || $antennas} { error "route patch: $markers DRC markers and $antennas antenna nets left" }
 check_supply_pins
 write_db $output

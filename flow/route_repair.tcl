@@ -1,34 +1,14 @@
 # Post-route round on extracted parasitics: port-register clock arrivals, slew and load, hold,
 # and an incremental route of what changed
-source flow/corners.tcl
-load_corners $::env(ROUTE_REPAIR_INPUT)
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
-foreach corner {ss ff} {
-    read_spef -corner $corner $build/route_$corner.spef
-}
-set reports $build/reports
+source flow/route_round.tcl
+open_round $::env(ROUTE_REPAIR_INPUT) $build/route route_extracted
 set block [ord::get_db_block]
-report_stage route_extracted
-sta::redirect_string_begin
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-set electrical [sta::redirect_string_end]
-set file [open $reports/route_extracted_electrical.rpt w]
-puts $file $electrical
-close $file
-puts "electrical misses before the round: [regexp -all -line {\(VIOLATED\)} $electrical]"
-foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENT) {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+report_electrical route_extracted
 
 # placement and connections before the round
-remove_fillers
+set placed [start_round]
 proc pin_names {net} {
     lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
-}
-set placed {}
-foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
 }
 set connected {}
 foreach net [$block getNets] {
@@ -173,23 +153,8 @@ if {[sta::worst_slack_cmd max] < $::env(ROUTE_REPAIR_SETUP_MARGIN) * 1e-9} {
     repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) -skip_last_gasp
 }
 
-# Only new and resized cells move in legalisation.
-set statuses {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $placed $name]} continue
-    lassign [dict get $placed $name] master x y status
-    if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq [list $x $y]} {
-        dict set statuses $name $status
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-dict for {name status} $statuses {
-    [$block findInst $name] setPlacementStatus $status
-}
-check_placement -verbose
-global_connect
+# legalisation
+set statuses [legalise $placed]
 
 # nets whose cells changed or moved
 set touched {}
@@ -209,19 +174,9 @@ global_route -end_incremental -congestion_report_file $reports/route_repair_cong
 # Every signal net is routed again on its guides: with the untouched wires kept, the router
 # left 1,352 shorts against them on met1 in a trial on run 07's database. The wires go after
 # the incremental global route, which gave up on congestion (GRT-0232) with every net unrouted.
-set rewired 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr rewired
-    }
-}
+set rewired [unroute_signal_nets]
 puts "route repair: [expr {[llength [$block getInsts]] - [dict size $statuses]}] cells new, resized or moved, [dict size $touched] nets touched, $rewired nets to route again"
 
-# filler and the detailed route
-place_filler
-check_supply_pins
-set markers [route_with_antennas $reports/route_repair_drc.rpt]
-puts "route repair: $markers DRC markers, [check_antennas -report_file $reports/route_repair_antennas.rpt] antenna nets"
+fill_and_route route_repair "route repair"
 check_supply_pins
 write_db $build/route_repair.odb

@@ -40,8 +40,9 @@ $(VIEWS_DIR)/$(DESIGN)_%.sdc: flow/handoff_sdc.tcl $(SDC_FUNC) $(SDC_SHIFT) $(BU
 	    || { tail -25 $(LOGS)/handoff_sdc_$*.log; exit 1; }
 	$(LOG_CHECK) sta $(LOGS)/handoff_sdc_$*.log
 
-# each mode's SDC read in a bare sta session on the views alone
-$(VIEWS_DIR)/sdc_read_%.log: flow/read_views.py $(VIEWS_DIR)/$(DESIGN)_%.sdc $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_ss.spef
+# each mode's SDC read in a bare sta session on the views alone, once with each corner's SPEF
+$(VIEWS_DIR)/sdc_read_%.log: flow/read_views.py $(VIEWS_DIR)/$(DESIGN)_%.sdc $(VIEWS_DIR)/$(DESIGN).v \
+    $(VIEWS_DIR)/$(DESIGN)_ss.spef $(VIEWS_DIR)/$(DESIGN)_ff.spef
 	$(PYTHON_EXE) flow/read_views.py timing $*
 
 # the abstract and the Liberty models in OpenROAD, then the GDS in KLayout and the comparison
