@@ -133,3 +133,64 @@ flow run that shows it. Bench runs are named by their plusargs.
      - Bin distance is taken modulo 16, and hypothesis distance does not wrap.
      - ``test=edges``: a residual Doppler midway between bins +7 and -8, second peak
        equal to the model's.
+
+Release 1.1
+-----------
+
+Release 1.1 keeps one FFT path and one squaring pipeline at 16 lanes (Cayambe-ACQ
+specification, sections FFT and energy units, Block schedule at 16 lanes and
+Partial-sum order). The cases below were raised against that change. Rows whose figures come from the
+release 1.1 runs name the release 1.1 run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R11-1
+     - high
+     - With one port-0 select shared by the two macros of a grid, the write of lane
+       8 + *m* also writes G0 at the word of lane *m* and clobbers the cell that lane
+       *m* wrote at block 0.
+     - One port-0 select for each macro, and one energy port-1 read select for each
+       macro, both chosen by the lane's group.
+     - ``test=edges`` and ``test=workload`` of the locked bench at RTL and at gate
+       level, reports equal to the model's. ``test=edges`` has true phases on lanes 7
+       and 15, whose cells share a word in G0 and G1.
+   * - R11-2
+     - high
+     - The release 1.1 synthesis fills the frozen core to 44.75%, more than one point
+       under 46%, so the floorplan check in CI and the outline check in ``make
+       signoff`` would fail on the correct die. An outline derived again at 46% would
+       be 2,884.7 um wide, under the 2,890 um of the macro row, and the chip's
+       floorplan holds the release 1.0 outline.
+     - The die and core stay at the figures of the ``884cb0a`` freeze (die 2,934.80 x
+       1,961.12 um, core 2,923.76 x 1,950.24 um). Both checks compare them and report
+       the utilisation.
+     - The floorplan check in CI and the outline check in ``make signoff``, each seen
+       to fail once on a wrong die (the release 1.1 run record).
+   * - R11-3
+     - high
+     - One saturating adder behind a G0/G1 select puts a select and a wire across the
+       channel on the worst path, from the grid read data to the energy write
+       register, which had +0.328 ns at ss on release 1.0's frozen level.
+     - One adder for each lane group, beside its macros' read capture flops, both fed
+       by the one scaled energy. SATURATED takes the clip of the adder that writes.
+     - The placed and routed slack of the paths from the grid read data to the energy
+       write registers at ss, on both levels (the release 1.1 run record).
+   * - R11-4
+     - medium
+     - A rule per half (block *b* + 2 writes a half only after the read of block *b*
+       from it has ended) fires from the second satellite on. Back to back the read
+       lags ``blk_valid`` by up to 15 cycles and runs up to 9 cycles into block
+       *b* + 2's writes.
+     - A rule per word. Each partial-sum word of block *b* is read before block
+       *b* + 2 writes it. The tightest word, P1 lane 7 point 0, is read 14 cycles
+       ahead.
+     - The ``word_order`` assertion in the partial-sum banks, seen to fire on a
+       delayed read by ``tests/psum_word_order.py``, and ``test=workload`` of the
+       locked bench.

@@ -182,23 +182,25 @@ Units and pipeline
    * - partial-sum banks
      - ``acq_psum``
      - acq_clk
-     - P0 (group 0) and P1 (group 1), written on port 0, read on port 1, halves
-       alternate by block
+     - P0 (group 0) and P1 (group 1), written on port 0, read on port 1 with a select
+       for each macro, halves alternate by block, word order asserted in simulation
    * - FFT
-     - ``acq_fft``, ``acq_fft_path`` x2
+     - ``acq_fft``, ``acq_fft_path`` x LANES/16
      - acq_clk
      - radix-2\ :sup:`2` single-delay feedback, one point a cycle a path, pipelined
-       twiddle multiplier
+       twiddle multiplier. One path reads both macros at 16 lanes, each group has its
+       own path at 32.
    * - energy
      - ``acq_energy``
      - acq_clk
-     - pipelined squares, scaling, saturating read-modify-write into the accumulating
-       grid, block 0 written without a read
+     - one squaring pipeline a path (squares, energy, scaling), one saturating
+       read-modify-write adder a lane group into the accumulating grid, block 0
+       written without a read
    * - grid banks
      - ``acq_grid``
      - acq_clk
-     - grid A in G0 and G1, grid B in G2 and G3; port 1 read, port 0 written with the
-       byte mask
+     - grid A in G0 and G1, grid B in G2 and G3. Port 1 reads, port 0 is written with
+       the byte mask, and the energy unit's read and write selects are per macro.
    * - peak search
      - ``acq_peak``
      - acq_clk
@@ -220,18 +222,158 @@ Hypothesis *h* of pass *p* sits in lane ``h mod LANES`` and group
 32p + 31, group 0 the first 16 and group 1 the last 16.
 
 A pass reads words 0 to 1,022 at one a cycle and then one zero word, so every lane
-dumps 64 partial sums on the same 16-cycle cadence. While pass *p* correlates, the
-FFT works on the block before and the energy unit adds the block before that. The
-last block of a pass is finished during the first block of the next pass. Each
-block carries its grid, pass and block number, so the grid switch at a satellite
-boundary follows the data. 1,023 words are exactly four code periods, so a new
-pass starts the code generator LANES/2 chips further on, which a one-step jump of
-its LFSR states provides. The next job's start state is stepped in the background.
+dumps 64 partial sums on the same 16-cycle cadence. While the correlator writes
+block *b* + 1, the FFT reads block *b* and the energy unit adds block *b*'s bins as
+they leave the FFT. The last block of a pass is finished during the first block of
+the next pass. Each block carries its grid, pass and block number, so the grid
+switch at a satellite boundary follows the data. 1,023 words are exactly four code
+periods, so a new pass starts the code generator LANES/2 chips further on, which a
+one-step jump of its LFSR states provides. The next job's start state is stepped in
+the background.
 
 Peak search on a finished grid takes two scans of 512 cycles and has the next
 satellite's whole run before that grid is written again. When the report FIFO is
 full the peak unit waits, its grid stays busy, and the sequencer does not start a
 job that needs that grid.
+
+FFT and energy units
+~~~~~~~~~~~~~~~~~~~~
+
+There are LANES/16 FFT paths and as many squaring pipelines, one of each at 16 lanes
+and two at 32. The lane groups, the partial-sum macros and the grid layout are the
+same at both lane counts. A path moves on its own gated clock in frames of 16 cycles,
+counted by a frame phase of 0 to 15, and point 0 of every lane enters it at phase 0.
+The path's latency is 21 cycles, and the bins of a lane leave it in bit-reversed
+order, the first at phase 5.
+
+At 16 lanes the one path reads a whole block, 16 lanes of 16 points, lane after lane
+in the 256 cycles between two ``blk_valid`` pulses. Lanes 0 to 7 come from P0 and
+lanes 8 to 15 from P1. Each macro's port 1 is selected only for its own lanes, so
+each macro reads half the time, as it did with two paths. The path's input chooses
+between the two macros after their read capture flops, by a copy of the lane's top
+bit delayed two cycles, so the select is a full-cycle path and stays off the macros'
+half-cycle read path. At 32 lanes each group has its own path, which reads the
+group's 16 lanes from its own macro in the same 256 cycles.
+
+The squaring pipeline has three stages. Stage A forms the two squares in carry-save
+form and issues the grid read, stage B adds them into the energy, and stage C scales
+it. At 16 lanes the one pipeline feeds both macros of the block's grid. Lanes 0 to 7
+go to G0 (grid A) or G2 (grid B) and lanes 8 to 15 to G1 or G3, at the same words and
+with the same byte masks as with two pipelines, so the peak search and its reads do
+not change. The grid banks have a port-0 select and an energy read select for each
+macro, chosen by the lane's group. With one write select for both macros of a grid,
+the write of lane 8 + *m* would also write G0 at the same word and clobber the cell
+that lane *m* wrote at block 0.
+
+There is still one saturating read-modify-write adder for each lane group. Each sits
+beside the read capture flops of its group's macros, and both take the one scaled
+energy, so the worst path, from the grid read data to the energy write register,
+gains no select and no wire across the channel. At 16 lanes only the adder of the
+bin's lane group writes, and SATURATED takes the clip of that adder. A cell is read
+in the cycle after its bin leaves the path and written three cycles after the read.
+Bins *k* and *k* + 8 share a word and leave the path back to back, so no word is
+written in the cycle in which its other half is read.
+
+Block schedule at 16 lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A block's read starts at frame phase 13, in the cycle of its ``blk_valid`` or up to
+15 cycles later, or at once when the path stands still. The addresses then run at
+phases 14, 15, 0 and on. Data reaches the path two cycles after its address, so
+point 0 of each lane enters at phase 0, and the 256th address falls at phase 13
+again. The next block's read may start in that same cycle, so blocks follow each
+other with no gap and the path has no idle frame inside a pass.
+
+The table counts cycles from the dump of block *b*'s partial sum 0 (cycle 0, the
+cycle in which the lanes load their dump shift registers). *L* is the read lag after
+``blk_valid``, 0 to 15 cycles, *l* the lane (0 to 15), *m* the lane within its group,
+*s* the point or partial-sum index and *j* the path's output slot, which carries bin
+*j* bit-reversed. An address or select listed for a cycle is driven during that
+cycle and taken by the macro at the edge that ends it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - cycle
+   * - a group writes lane *m* of partial sum *s* of block *b* (port 0 of P0 or P1)
+     - 16 *s* + 2 + *m*
+   * - last write of block *b* (lane 7, partial sum 15)
+     - 249
+   * - ``blk_valid`` of block *b*
+     - 251
+   * - read start of block *b*, frame phase 13
+     - 251 + *L*
+   * - read address of lane *l*, point *s* (port 1 of P0 for *l* < 8, of P1 above)
+     - 252 + *L* + 16 *l* + *s*
+   * - the point in the read capture flops and at the path's input, P0/P1 select
+     - 254 + *L* + 16 *l* + *s*
+   * - slot *j* of lane *l* leaves the path
+     - 275 + *L* + 16 *l* + *j*
+   * - grid read of that cell (port 1, blocks 1 to 3), stage A
+     - 276 + *L* + 16 *l* + *j*
+   * - stage C, old cell in the read capture flops, adder
+     - 278 + *L* + 16 *l* + *j*
+   * - grid write (port 0)
+     - 279 + *L* + 16 *l* + *j*
+   * - ``blk_valid`` of block *b* + 1
+     - 507
+   * - last read address of block *b*, read start of block *b* + 1
+     - 507 + *L*
+   * - block *b* + 2 writes lane *m* of partial sum *s*
+     - 514 + 16 *s* + *m*
+
+Within a satellite *L* is the same for every block. A satellite after the path has
+stood still starts with *L* = 0. Back to back a satellite takes 8,193 cycles while
+the frames repeat every 16, so *L* falls by one cycle a satellite and wraps from 0 to
+15 once in 16 satellites.
+
+After the last point of a job's last block the path runs two more frames (32
+cycles), which push the last bins out, and then stops at phase 0. The next job's
+first block may start its read at phase 13 of either flush frame, so the flush does
+not delay it, and the flush count pauses while that block's points enter, so the two
+never overlap. Each block's grid, pass, index and last flag are taken into one of
+two slots at its read start and leave with its bins, so the grid switch at a
+satellite boundary follows each block. Two slots are enough, since block *b* + 1's
+read starts while only block *b*'s last bins are still in the path.
+
+At 32 lanes each path reads its group in the same frames. A group then shifts 16
+lanes into its macro, so ``blk_valid`` comes 19 cycles after the dump of partial sum
+15 rather than 11.
+
+Partial-sum order
+~~~~~~~~~~~~~~~~~
+
+P0 and P1 each hold two halves. Block *b* is written into half *b* mod 2 while the
+FFT reads block *b* - 1 from the other. The order that matters is per word. Each
+partial-sum word of block *b* must be read before block *b* + 2 writes it. The read
+of a whole half is not always done by then, since at *L* = 15 the read of block *b*
+runs to cycle 522 while block *b* + 2 writes its partial sum 0 from cycle 514.
+
+The tightest word is P1 lane 7 point 0 (lane 15 of the path), read at cycle 492 + *L*
+and written again at 521, so it is read 14 cycles ahead at the largest lag. P0's
+tightest word, lane 7 point 0, is read 142 cycles ahead. The same margin holds at 32
+lanes for lane 15 point 0 of either macro. Counted from the dump of partial sum 15,
+the read start must come before the cycle in the last column:
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - ``blk_valid`` after the dump of partial sum 15
+     - latest read start after that dump
+     - read start needed before
+   * - 16
+     - 11
+     - 26
+     - 40
+   * - 32
+     - 19
+     - 34
+     - 48
+
+The partial-sum banks assert the rule for every word in simulation (assertion
+``word_order``). A word that was written and not yet read must not be written again.
 
 Memories and address maps
 -------------------------
@@ -253,12 +395,12 @@ read issued in cycle *t* is seen in cycle *t* + 1.
      - word *w* at ``w mod 512`` of S\ ``w/512``
    * - P0, P1
      - lane dumps
-     - FFT reads
-     - ``{half, lane[3:0], s[3:0]}``, data ``{Q[15:0], I[15:0]}``; half = block
-       number mod 2, counted over the whole run
+     - FFT reads, selected for the macro's own lanes
+     - ``{half, lane[3:0], s[3:0]}`` with the lane in its group, data ``{Q[15:0],
+       I[15:0]}``; half = block number mod 2, counted over the whole run
    * - G0 to G3
-     - energy writes, byte mask
-     - energy reads, peak reads
+     - energy writes with the byte mask, selected by the lane's group
+     - energy reads, selected by the lane's group, and peak reads
      - local hypothesis ``hl = (LANES/2) p + lane`` (0 to 63) and index *k*: word
        ``{hl[5:0], k[2:0]}``, bits [15:0] for k < 8 and [31:16] for k >= 8
 
@@ -281,8 +423,9 @@ a block of partial sums is complete in P0 and P1), ``blk_half``, ``blk_pass[1:0]
 job descriptor ``desc_valid`` (pulse, in job order, before the job's first block),
 ``desc_grid``, ``desc_tag[7:0]``, ``desc_prn[5:0]``, ``desc_window[10:0]``,
 ``desc_scale[4:0]``, ``desc_invalid``, ``desc_snap_seq``. The FFT reads P0 and P1
-through ``psum_rd_en`` and ``psum_rd_addr[8:0]``, starting within 16 cycles of
-``blk_valid`` at one word a cycle. Back to the sequencer: ``grid_free[1:0]``.
+through ``psum_rd_en[1:0]`` (the port-1 select of each macro) and
+``psum_rd_addr[8:0]``, starting 0 to 15 cycles after ``blk_valid`` at one word a
+cycle. Back to the sequencer: ``grid_free[1:0]``.
 
 Report port to sequencer: ``rpt_taken`` (``rpt_valid`` and ``rpt_ready``), which
 counts a search as done.
@@ -374,6 +517,36 @@ mapping gives 35,500 cells at 16 lanes, but its ripple adders miss the clock by 
 to 3.7 ns at placement (run record: synthesis mapping), so the flow keeps the
 delay-driven mapping.
 
+Release 1.1 keeps one FFT path and one squaring pipeline at 16 lanes (see FFT and
+energy units). The same script then gives these counts, without the eight macros,
+which the synthesis report counts as cells too (36,082 cells at 16 lanes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - synthesised standard cells
+     - standard-cell area
+   * - 16
+     - 36,074
+     - 275,632 um2
+   * - 32
+     - 58,093
+     - 419,151 um2
+
+At 16 lanes that is 24% fewer cells and 20% less area than release 1.0's 47,725
+cells and 344,839 um2.
+
+The locked bench's workload run measures ``FIGURE satellite_cycles 8196`` for
+release 1.1 at 16 lanes (release 1.0: 8,193), which is 4,098 cycles normalised to 32
+lanes, within the 4,200 target. The figure is the mean of the four gaps between the
+run's five reports. ``blk_valid`` of each job's last block still comes every 8,193
+cycles, but the FFT starts its reads on its 16-cycle frames, so the read lag after
+``blk_valid`` falls by one cycle a satellite and wraps once in 16 satellites (see
+Block schedule at 16 lanes). The gaps were 8,208, 8,192, 8,192 and 8,192 cycles, the
+first carrying the 15-cycle step of the wrap. Over 16 satellites the mean returns to
+8,193.
+
 Floorplan
 ---------
 
@@ -384,6 +557,13 @@ to 47,725 standard cells with 344,839 um2 of area, and the eight macros (683.1 x
 edge north that gives a core of 2,923.76 x 1,950.24 um after snapping to rows and
 sites (45.97%), and a die of 2,934.80 x 1,961.12 um. This outline is fixed from the
 RTL freeze on (see below), and the flow takes the core size from ``FROZEN_CORE``.
+
+Release 1.1 keeps this die and core, which the chip's floorplan holds. Its synthesis
+(275,632 um2 of standard cells) fills the core to 44.75% at the floorplan. An outline
+derived again at 46% would have a core 2,884.7 um wide, narrower than the 2,890 um
+that a row of macros needs (below). The floorplan check in CI and the outline check
+of ``make signoff`` therefore compare the die and core with the frozen figures and
+only report the utilisation.
 
 The macros stand in two rows of four, columns west to east in data-flow order, and
 every macro turns its read face (port 1 data, or port 0 data for the snapshot banks)
@@ -440,10 +620,16 @@ met5 straps.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``884cb0a``. Its last changes came from the first
-sign-off runs: the job start reads a registered FIFO head and job words are stored
-before their checks (setup), and the register arrays that synthesis took for
-memories are packed (the rtl proof). The frozen netlist has 47,725 standard cells with 344,839
-um2 of area, and the outline above is fixed with it. A later RTL change
-needs a reason from a report, a review or a failing test, and leaves the outline as
-it is.
+The RTL of release 1.0 is frozen at commit ``884cb0a``. Its last changes came from
+the first sign-off runs: the job start reads a registered FIFO head and job words are
+stored before their checks (setup), and the register arrays that synthesis took for
+memories are packed (the rtl proof). The frozen netlist has 47,725 standard cells with
+344,839 um2 of area, and the outline above is fixed with it. A later RTL change needs
+a reason from a report, a review or a failing test, and leaves the outline as it is.
+
+The RTL of release 1.1 is frozen at commit ``9fe66c9``. Its one change takes the
+second FFT path and the second squaring pipeline out at 16 lanes, for the cell count
+above the plan's budget (see Size), with the fixes of findings R11-1 to R11-4
+(Cayambe-ACQ design review, section Release 1.1). Its first synthesis has 36,074
+standard cells with 275,632 um2 of area at 16 lanes, and the outline stays as frozen
+at ``884cb0a``.
