@@ -53,10 +53,13 @@ proc slow_drivers {tight} {
             set other [$iterator next]
             if {[$other is_driver]} {
                 set found 1
-                # A clock net is left to the clock rounds; one over the limit itself stops the step.
+                # A clock net is left to the clock rounds, unless it is over the limit itself.
                 if {[sta::is_clock $other]} {
-                    if {$slew > $::limit} { error "route patch: clock net of [get_full_name $other] at $slew ns" }
-                    dict set ::clock_nets [get_full_name $other] $slew
+                    if {$slew > $::limit} {
+                        dict set ::slow_clocks [get_full_name $other] [list $other $slew]
+                    } else {
+                        dict set ::clock_nets [get_full_name $other] $slew
+                    }
                     continue
                 }
                 dict set drivers [get_full_name $other] $other
@@ -69,9 +72,10 @@ proc slow_drivers {tight} {
 }
 
 set clock_nets {}
+set slow_clocks {}
 set drivers [slow_drivers $tight]
 dict for {name slew} $clock_nets { puts "route patch: clock net of $name at $slew ns is left to the clock rounds" }
-if {[dict size $drivers] == 0} {
+if {[dict size $drivers] == 0 && [dict size $slow_clocks] == 0} {
     set_max_transition $limit [current_design]
     puts "route patch: no net slower than $tight ns; the database goes on unchanged"
     # A plain cp gives the copy a fresh time: a copy with the input's time would be older than
@@ -103,7 +107,45 @@ proc next_size {master} {
     }
     return [lindex $best 0]
 }
+# A clock net over the limit gets a clock buffer halfway along it, on a path that runs first along
+# the driver's row and then along the far load's column. In run 14 the router took the net from
+# an SRAM clock buffer in the channel to its macro's far clock pin 1,000 um along met1, and the
+# pin saw 0.77 ns at ss; the same net of release 1.0 ran on met3 and met4.
 set changed {}
+dict for {name item} $slow_clocks {
+    lassign $item pin slew
+    lassign [db_pin_location [sta::sta_to_db_pin $pin]] x0 y0
+    set loads {}
+    set far -1
+    set iterator [[$pin net] pin_iterator]
+    while {[$iterator has_next]} {
+        set other [$iterator next]
+        if {![$other is_load]} continue
+        lappend loads $other
+        lassign [db_pin_location [sta::sta_to_db_pin $other]] x y
+        if {abs($x - $x0) + abs($y - $y0) > $far} {
+            set far [expr {abs($x - $x0) + abs($y - $y0)}]
+            lassign [list $x $y] x1 y1
+        }
+    }
+    $iterator finish
+    set half [expr {$far / 2}]
+    if {$half <= abs($x1 - $x0)} {
+        set x [expr {$x0 + ($x1 > $x0 ? $half : -$half)}]
+        set y $y0
+    } else {
+        set x $x1
+        set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($half - abs($x1 - $x0))}]
+    }
+    insert_buffer -buffer_cell $::env(ROUTE_PATCH_CLOCK_BUFFER) -load_pins $loads -location [microns $x $y] \
+        -buffer_name clkbuf_patch -net_name clknet_patch
+    set db_inst [[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getFirstOutput]
+    set db_inst [$db_inst getInst]
+    [[$db_inst findITerm X] getNet] setSigType CLOCK
+    puts "route patch: clock net of $name at $slew ns, [llength $loads] loads, buffered halfway by [$db_inst getName]"
+    dict set changed [$db_inst getName] $db_inst
+}
+
 for {set round 1} {$round <= 3 && [dict size $drivers]} {incr round} {
     dict for {name pin} $drivers {
         set inst [$pin instance]
