@@ -75,7 +75,33 @@ set clock_nets {}
 set slow_clocks {}
 set drivers [slow_drivers $tight]
 dict for {name slew} $clock_nets { puts "route patch: clock net of $name at $slew ns is left to the clock rounds" }
-if {[dict size $drivers] == 0 && [dict size $slow_clocks] == 0} {
+# Clock leaves that drive only flip-flops (and the tree's dummy loads), with a flip-flop clock
+# pin slower than CLOCK_PIN_SLEW. In run 14 the tree left the leaf buffer of seven wipe-off
+# registers at the top of the gap between S0 and P0, 400 um from them, and their clock pins saw
+# 0.242 ns at ss (0.152 ns at tt, where sign-off allows 0.150).
+set pin_limit [expr {$::env(CLOCK_PIN_SLEW) * 1e-9}]
+set slow_leaves {}
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {__clkbuf_} [[[$driver getInst] getMaster] getName]]
+        || ![sta::is_clock [sta_pin $driver]]} continue
+    set registers {}
+    set slowest 0
+    foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {![$iterm isInputSignal] || [regexp {__clk(buf|inv)} $master]} continue
+        if {![regexp {__s?df} $master]} {
+            set registers {}
+            break
+        }
+        lappend registers $iterm
+        set vertex [lindex [[sta_pin $iterm] vertices] 0]
+        set slowest [expr {max($slowest, [$vertex slew rise max], [$vertex slew fall max])}]
+    }
+    if {[llength $registers] && $slowest > $pin_limit} { dict set slow_leaves [[$driver getInst] getName] [list [$driver getInst] $registers $slowest] }
+}
+
+if {[dict size $drivers] == 0 && [dict size $slow_clocks] == 0 && [dict size $slow_leaves] == 0} {
     set_max_transition $limit [current_design]
     puts "route patch: no net slower than $tight ns; the database goes on unchanged"
     # A plain cp gives the copy a fresh time: a copy with the input's time would be older than
@@ -144,6 +170,21 @@ dict for {name item} $slow_clocks {
     [[$db_inst findITerm X] getNet] setSigType CLOCK
     puts "route patch: clock net of $name at $slew ns, [llength $loads] loads, buffered halfway by [$db_inst getName]"
     dict set changed [$db_inst getName] $db_inst
+}
+
+# Each such leaf buffer moves to the middle of its registers, and its nets are routed again.
+dict for {name item} $slow_leaves {
+    lassign $item inst registers slowest
+    set xs [lmap iterm $registers {lindex [db_pin_location $iterm] 0}]
+    set ys [lmap iterm $registers {lindex [db_pin_location $iterm] 1}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - [[$inst getMaster] getWidth] / 2}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] - [[$inst getMaster] getHeight] / 2}]
+    set from [$inst getLocation]
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x $y
+    puts [format "route patch: clock leaf %s, registers at %.3f ns, moved from %s to %s beside its %d registers" \
+        $name [expr {$slowest * 1e9}] [microns {*}$from] [microns $x $y] [llength $registers]]
+    dict set changed $name $inst
 }
 
 for {set round 1} {$round <= 3 && [dict size $drivers]} {incr round} {
