@@ -172,6 +172,38 @@ dict for {name item} $slow_clocks {
     dict set changed [$db_inst getName] $db_inst
 }
 
+# Moving a leaf brings its registers' clock a little later, so each data pin of theirs with less
+# hold slack at ff than ROUTE_PATCH_HOLD_MARGIN gets a delay cell in front of it first, where its
+# setup slack at ss allows. In run 14 the move alone took the wipe-off registers' hold from
+# +0.018 to -0.013 ns at ff.
+proc worst_slack {pin side corner} {
+    set worst inf
+    foreach path_end [find_timing_paths -to $pin -path_delay $side -corner $corner -group_path_count 1] {
+        set worst [expr {min($worst, [$path_end slack] * 1e9)}]
+    }
+    return $worst
+}
+unset_dont_use $::env(ROUTE_PATCH_HOLD_CELL)
+dict for {name item} $slow_leaves {
+    foreach iterm [lindex $item 1] {
+        foreach data [[$iterm getInst] getITerms] {
+            if {![$data isInputSignal] || [[$data getMTerm] getName] ni {D SCD SCE DE}} continue
+            set pin [sta_pin $data]
+            set hold [worst_slack $pin min ff]
+            if {$hold >= $::env(ROUTE_PATCH_HOLD_MARGIN)} continue
+            set setup [worst_slack $pin max ss]
+            if {$setup < 1.0} { error "route patch: [get_full_name $pin] has $hold ns of hold and only $setup ns of setup" }
+            insert_buffer -buffer_cell $::env(ROUTE_PATCH_HOLD_CELL) -load_pins $pin \
+                -location [microns {*}[db_pin_location $data]] -buffer_name hold_patch -net_name hold_patch
+            set db_inst [[[$data getNet] getFirstOutput] getInst]
+            puts [format "route patch: %s, hold %.3f ns at ff, setup %.3f ns at ss, delayed by %s" \
+                [get_full_name $pin] $hold $setup [$db_inst getName]]
+            dict set changed [$db_inst getName] $db_inst
+        }
+    }
+}
+default_dont_use
+
 # Each such leaf buffer moves to the middle of its registers, and its nets are routed again.
 dict for {name item} $slow_leaves {
     lassign $item inst registers slowest
