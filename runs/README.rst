@@ -178,3 +178,43 @@ has a short record beside this file.
      - 0 (KLayout deck)
      - 483,329
      - 13_release_signoff.rst
+   * - release 1.1 synthesis and trial, 16 lanes (run 14a)
+     - 894a33b
+     - second global route (36,074 synthesised cells)
+     - -0.085
+     - -0.085
+     - +0.430 (ss), +0.115 (ff)
+     - 0
+     -
+     - 275,632 (synthesis)
+     - 14_one_fft_path.rst
+   * - release 1.1, frozen level, first build (run 14b)
+     - 894a33b
+     - route patch stopped on a clock net; then GDS, views, signoff run: clocks failed at tt
+     - +0.785
+     - 0
+     - +0.018 (ff)
+     - 0
+     - 0 (KLayout deck)
+     - 399,520
+     - 14_one_fft_path.rst
+   * - release 1.1, frozen level, with the route patch's clock mending (run 14c)
+     - 2b28ab2 (route patch), 894a33b (the rest)
+     - GDS, views, whole signoff run; SIGNOFF PASS
+     - +0.783
+     - 0
+     - +0.160 (ss), +0.018 (ff)
+     - 0
+     - 0 (KLayout deck)
+     - 399,574
+     - 14_one_fft_path.rst
+   * - release 1.1, ECO level on run 14c's frozen database (run 14c)
+     - 2b28ab2 (route patch), 894a33b (the rest)
+     - GDS, views, whole signoff run, own checks; SIGNOFF FAIL on electrical (one net, 0.849 ns)
+     - +0.183 (revised kit)
+     - 0
+     - +0.339 (ss), +0.063 (ff)
+     - 0
+     - 0 (KLayout deck)
+     - 400,826
+     - 14_one_fft_path.rst

@@ -9,77 +9,117 @@ over AHB-Lite and reporting on a 64-bit valid/ready port.
 
 <img src="runs/final_eco.png" alt="routed layout, ECO level" width="600">
 
-The ECO level's routed design (run 13): eight SRAMs in two rows, the lane groups, FFT and
-energy logic in the channel between them, and the host logic under the north pins.
+The ECO level's routed design (run 14c): eight SRAMs in two rows, the lane groups, the FFT
+path and the energy logic in the channel between them, and the host logic under the north
+pins.
 
-## Release 1.0
+## Release 1.1, in progress
 
-Release 1.0 is the commit that carries this README and run 13's records. Its RTL, flow,
-constraints and configurations are those of commit `307a033`, at which run 13 ran; the
-commits after it change only `runs/`, `doc/integration.rst` and this README, and of those
-the flow reads only `runs/signoff.csv`, whose rows run 13 itself wrote. It holds two levels
-of one RTL (frozen at `884cb0a`) and one outline:
+The head carries release 1.1: at LANES = 16 the block keeps one FFT path and one squaring
+pipeline where release 1.0 had two of each (LANES/16 of each, two at 32 lanes), the grid
+banks select each macro by its lane group, and each lane group keeps its own saturating
+adder (Cayambe-ACQ specification, sections FFT and energy units and Block schedule at 16
+lanes). Its RTL is frozen at `9fe66c9` and differs from release 1.0's, so the release 1.0
+figures further down do not describe the head. Function, ports, clocks, modes, macros, pin
+order and outline are release 1.0's.
 
-- the **frozen level**: **SIGNOFF PASS** (29 checks passed, `lock` judged), every own check
-  passing, and `signoff run --release` PASS (30 checks, `record` among them);
-- the **ECO level**, the frozen database repaired under the revised kit (banned cells,
-  wire capacitance +10% on met1 and met2, +6% on met3 to met5): **SIGNOFF PASS** (30 checks
-  passed, `lock` and `frozen` judged), every own check passing with no banned cell allowed,
-  and `signoff run --release` PASS (31 checks, `record` among them).
+Both levels of release 1.1 were built and run through sign-off in run 14c
+(runs/14_one_fft_path.rst), in a clone with the locked files beside it, with the route
+patch of `2b28ab2` and the rest of the flow as at `894a33b`:
 
-Both come from run 13, one `make signoff SIGNOFF_RECORD=--record` at `307a033` in a fresh
-clone with the locked files beside it and an empty build folder (4 h 16 min, exit 0;
-runs/13_release_signoff.rst). The kit update needs no RTL or test change, so the ECO applies
-no patch to the RTL or the bench and the project has no `eco/` folder. The chip takes the
-ECO level's views (`doc/integration.rst`).
+- the **frozen level**: **SIGNOFF PASS** (29 checks passed, `lock` judged) and every own
+  check passing;
+- the **ECO level** under the revised kit: **SIGNOFF FAIL** on one check, `electrical` (29
+  passed, `lock` and `frozen` judged): one net at 0.849 ns against the 0.75 ns slew limit
+  at ss, made slower by the route patch (see Status); every own check passing with no
+  banned cell allowed.
+
+Run 14c is not the run of record. It took its stages up to the clock tree from the trial's
+build (their stamps matched), its route patch was changed twice and run again on the same
+route fix database, and the ECO's `[frozen]` table was regenerated between the ECO build and
+its sign-off. Release 1.1 is therefore not released: the run of record, one `make signoff
+SIGNOFF_RECORD=--record` from a clean checkout at the release commit with the locked files
+beside it, has not been run, and neither has `signoff run --release` on 1.1.
+
+## Release 1.0, the current release
+
+Release 1.0 is commit `e83e046`, which carries run 13's records; its RTL, flow,
+constraints and configurations are those of commit `307a033`, at which run 13 ran. Both
+levels passed there: the frozen level **SIGNOFF PASS** (29 checks, `lock` judged) and
+`--release` PASS (30), the ECO level **SIGNOFF PASS** (30 checks, `lock` and `frozen`
+judged) and `--release` PASS (31), from one `make signoff SIGNOFF_RECORD=--record` in a
+fresh clone with an empty build folder (4 h 16 min; runs/13_release_signoff.rst). The chip
+takes release 1.0's ECO views; `doc/integration.rst` still describes them.
 
 ## Targets
 
-Every figure is from run 13 at `307a033`: signoff's own report of each level, the clock and
-SRAM read reports and the project's own checks. The frozen database is byte for byte run
-11's (same MD5).
+Release 1.1's figures are from run 14c (signoff's own report of each level, the clock and
+SRAM read reports and the project's own checks), release 1.0's from run 13.
 
-| target | limit | frozen level | ECO level (revised kit) |
-|---|---|---|---|
-| setup, every corner, both modes, 5% OCV | WNS >= 0 | +0.328 ns at ss; +15.802 ns in shift | +0.154 ns at ss; +15.789 ns in shift |
-| hold, every corner, both modes | >= 0 | +0.401 ss, +0.150 tt, +0.071 ff ns | +0.341 ss, +0.112 tt, +0.042 ff ns |
-| acq_clk port registers | within 0.5 ns of the mean | 0.348 ns at ss | 0.328 ns at ss |
-| slew and load | 0.75 ns, Liberty and SDC loads | worst 0.438 ns, no miss | worst 0.441 ns, no miss |
-| SRAM read outputs | <= 27.56 fF | no miss; worst half-cycle read +3.280 ns | no miss; worst half-cycle read +3.267 ns |
-| DRC, LVS, antennas | clean | clean (KLayout deck, Netgen, router) | clean |
-| static IR drop | <= 3% per rail | 0.049% (fed over all met5 straps) | 0.049% |
-| banned cells | frozen: < 2%; ECO: none | 0 of 53,308 | 0 of 53,335 |
-| hold buffers | < 8% of standard-cell area | 2.09% (982) | 2.11% (992) |
-| changed cells | ECO: <= 5% of the frozen cells | | 409, 0.73% (`make eco-changes`); signoff's goal 0.618% |
-| sustained throughput | <= 4,200 cycles a satellite at 32 lanes | 8,193 at 16 lanes = 4,096.5 | same RTL, 4,096.5 |
-| outline | 3:2, long edge north, fixed at freeze | die 2,934.80 x 1,961.12 um | unchanged (`frozen`) |
-| starting utilisation | 46% | 45.97% | 45.97% |
-| power (estimate, SRAMs from their typical view) | | 101.9 mW | 102.1 mW |
-| cell count | about 38,000 placed | 47,725 synthesised, 55,944 placed at LANES = 16 | 56,034 placed |
+| target | limit | 1.1 frozen (run 14c) | 1.1 ECO (run 14c) | 1.0 frozen / ECO (run 13) |
+|---|---|---|---|---|
+| setup, every corner, both modes, 5% OCV | WNS >= 0 | +0.783 ns at ss; +15.751 ns in shift | +0.183 ns at ss; +15.809 ns in shift | +0.328 / +0.154 ns at ss |
+| hold, every corner, both modes | >= 0 | +0.160 ss, +0.056 tt, +0.018 ff ns | +0.339 ss, +0.130 tt, +0.063 ff ns | +0.071 / +0.042 ns at ff |
+| grid read-modify-write path, ss | | +1.982 ns | +1.820 ns | +0.328 / +0.268 ns |
+| acq_clk port registers | within 0.5 ns of the mean | 0.439 ns at ss | 0.315 ns at ss | 0.348 / 0.328 ns |
+| register clock slew, tt | <= 150 ps | 128.9 ps | 135.6 ps | |
+| slew and load | 0.75 ns, Liberty and SDC loads | no miss | **missed: 2 pins of one net at 0.849 ns** | no miss |
+| SRAM read outputs | <= 27.56 fF | no miss; worst half-cycle read +3.229 ns | no miss; +3.287 ns | no miss; +3.280 / +3.267 ns |
+| DRC, LVS, antennas | clean | clean (KLayout deck, Netgen, router) | clean | clean |
+| static IR drop | <= 3% per rail | 0.049% | 0.049% | 0.049% |
+| banned cells | frozen: < 2%; ECO: none | 0 of 41,460 | 0 of 41,514 | 0 of 53,308 / 0 of 53,335 |
+| hold buffers | < 8% of standard-cell area | 2.64% (1,029) | 2.64% (1,033) | 2.09% / 2.11% |
+| changed cells | ECO: <= 5% of the frozen cells | | 357, 0.81% (`make eco-changes`); signoff's goal 0.611% | 409, 0.73% |
+| sustained throughput | <= 4,200 cycles a satellite at 32 lanes | 8,196 at 16 lanes = 4,098 | same RTL | 8,193 = 4,096.5 |
+| outline | 3:2, long edge north, fixed at the 1.0 freeze | die 2,934.80 x 1,961.12 um | unchanged | same die |
+| starting utilisation | reported, die held (Cayambe-ACQ specification, section Floorplan) | 44.75% | 44.75% | 45.97% |
+| power (estimate, SRAMs from their typical view) | | 101.9 mW, 19.0 mW without the SRAMs | 102.5 mW, 19.6 mW without the SRAMs | 101.9 / 102.1 mW, 19.0 / 19.2 mW without the SRAMs |
+| cell count | about 38,000 placed | 36,074 synthesised, 44,071 placed | 44,212 placed | 47,725 synthesised, 55,944 / 56,034 placed |
 
 ## Status
 
-Signed off: both levels, in one `make signoff` from a clean checkout (run 13). Nothing is
-pending: `signoff/pending` is empty. CI passes (696 s at `307a033`).
+Closed for release 1.1: the RTL and its specification, the locked bench at RTL (all twelve
+runs, coverage, mutants) and on both netlists (gatesim 24 of 24 on each level), the trial
+(run 14a), and the frozen level, SIGNOFF PASS in run 14c. The `[frozen]` table
+(`signoff/cayambe_acq_eco_frozen.toml`) and `runs/signoff.csv` are the ones that run 14c
+wrote. Nothing is pending: `signoff/pending` is empty. CI passes (512 s at `35e8b80`).
+
+Open:
+
+- the ECO level's slew miss. When the route patch finds a driver at its largest size on a
+  net slower than its tightened limit (0.675 ns), it puts a `buf_8` beside the driver for
+  all its loads. On the ECO level that driver was a `buf_16` with 700 um of wire over G0,
+  so the weaker buffer took the net from under 0.75 ns to 0.849 ns. The rule is to change
+  so that a driver at its largest size keeps its net while the net is under the limit, and
+  a net over it gets its buffer halfway along. The frozen level's patch used the same rule
+  on three nets, which passed; changing it rebuilds both levels from the route patch on;
+- the run of record of release 1.1 and its `--release` runs. Until then the README's
+  release 1.1 figures come from run 14c, not from a clean checkout.
 
 Not done or not judged: signoff's DRC run notes that it did not check density, and it reads
-the SRAMs as black boxes; the views' read-back leaves out the SPEF at ff.
+the SRAMs as black boxes.
 
-Known weaknesses: six mutants survive (three shown equivalent under the interface's
-rules, one that only delays a report after an hresetn in mid-search, two that need 32
-lanes or an FFT value no 2-bit sample can reach). The SRAMs have only a typical view,
-derated by 10%, so every SRAM path, in sign-off and in the Liberty views, is an estimate.
-The post-route rounds (`flow/route_repair.tcl`, `flow/route_fix.tcl`,
-`flow/route_patch.tcl`) share their placement and routing steps as copied code. The route
-repair and route fix rounds route every signal net again, since an incremental detailed
-route after a wide repair left shorts against the kept wires (runs/08); only the route
-patch, which touches a handful of nets, routes incrementally. The ECO counts placed cells
-as signoff does, with antenna diodes in `placed_cells` but not in `cells_added`, so its
-changed-share goal keeps the ECO's new diodes in the denominator; `make eco-changes`
-counts them as added. When the route patch finds no slow net it copies its input, and the
-copy keeps the input's older time, so each later make that walks the frozen level's stages
-(`make eco`, `make eco-changes`) runs the frozen route patch again, about 1.5 minutes with the
-same output (run 13).
+Known weaknesses: the workload run reads `FIGURE satellite_cycles 8196` against release
+1.0's 8,193. The sequencer still issues a satellite every 8,193 cycles, but the one FFT path
+starts a block's read on its 16-cycle frame, and the first of the run's four gaps carries a
+15-cycle step from a stopped path (8,208, then 8,192 three times); over 16 satellites the
+mean is 8,193. Power did not fall: 101.9 mW against 101.9 mW, since the SRAMs take 82.9 mW
+and the second path and pipeline of release 1.0 were clock-gated for the half of each block
+in which they were idle, so the one path now does the same switching. Hold at ff is
++0.018 ns on the frozen level. Five mutants survive: `read_valid` never reset in the FFT
+unit (equivalent under the interface's reset rule), a new one that adds G1 port-1 reads
+whose data no output uses (power only), and three outside the changed logic, as in release
+1.0; release 1.0's survivor on the FFT's `pending` branch is now caught. The SRAMs have only
+a typical view, derated by 10%, so every SRAM path, in sign-off and in the Liberty views, is
+an estimate. The route repair and route fix rounds route every signal net again, since an
+incremental detailed route after a wide repair left shorts against the kept wires
+(runs/08); only the route patch, which touches a handful of nets, routes incrementally. The
+router laid some clock nets on met1 and met2 in run 14 although clock nets are given met3
+and met4; the route patch mends the ones that break a slew limit (a clock buffer halfway
+along a net over 0.75 ns, a leaf moved beside its flip-flops), but the cause in the global
+route is not found. The ECO counts placed cells as signoff does, with antenna diodes in
+`placed_cells` but not in `cells_added`, so its changed-share goal keeps the ECO's new
+diodes in the denominator; `make eco-changes` counts them as added.
 
 ## Hand-off views
 
@@ -90,10 +130,11 @@ pins), Liberty timing models at ss and ff, each written in a session with only i
 corner loaded and from the functional SDC without its driving cells, the netlist, SPEF at
 ss and ff (the ECO's under the revised extraction rules), a stand-alone SDC of each mode
 with every value resolved and the reasons of the exceptions kept, and the north-edge pin
-order. The flow then reads each SDC in a bare `sta` session on the views alone, the LEF
-in OpenROAD beside the kit's technology LEF and the GDS in KLayout (`views_read.txt`);
-run 13 built and read both sets; the SPEF at ff was not read back. The integration notes (`doc/integration.rst`)
-describe them.
+order. The flow then reads each SDC in two bare `sta` sessions on the views alone, one at
+ss and one at ff, each with its corner's Liberty and SPEF, the LEF in OpenROAD beside the
+kit's technology LEF and the GDS in KLayout (`views_read.txt`). The read-back at ff came in
+at `6ee6e30` and was run on run 13's views; run 14c, whose clone predates it, read back
+the ss set only. The integration notes (`doc/integration.rst`) describe the views.
 
 ## Required tools
 
@@ -110,7 +151,7 @@ sky130A kit with `sky130_fd_sc_hd` and `sky130_sram_macros` under `$PDK_ROOT`.
 | `rtl/` | SystemVerilog, one module a file |
 | `tb/` | top-level bench and the SRAM simulation model |
 | `model/` | bit-exact reference model and the case generator |
-| `tests/` | model self-test and the bench's generated cases |
+| `tests/` | model self-test, the partial-sum word-order test and the bench's generated cases |
 | `flow/` | synthesis, floorplan, power grid, placement, scan, clock-tree, routing, kit update, ECO and view scripts, constraints |
 | `signoff/` | sign-off configurations of both levels, locked limits, the ECO's generated `[frozen]` table, own checks |
 | `runs/` | run table and records |
@@ -119,14 +160,16 @@ sky130A kit with `sky130_fd_sc_hd` and `sky130_sram_macros` under `$PDK_ROOT`.
 
     make ci
 
-`make ci` runs the model's self-test and case check, `signoff run --only
+`make ci` runs the model's self-test and case check, the partial-sum word-order test
+(`make word-order`: the bench's workload run on the RTL, and again with the FFT's block
+read held back 40 cycles, where the per-word assertion must fire), `signoff run --only
 lock,design,bench,coverage,mutants`, the flow through placement (which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply, and holds the placed design to the floorplan and scan targets), and
 `signoff run --early` on the placed database, side by side at four threads each, then
 `signoff run --only lock,design` on the ECO configuration, after the revised kit that it
-names. CI at `307a033` took 696 s in a fresh clone with an empty `HOME`, beside a running
-`make signoff`.
+names. CI at `35e8b80` took 512 s in a fresh clone with an empty `HOME`, beside a running
+build.
 
 `make signoff` rebuilds both levels from a clean checkout and signs them off: it builds the
 frozen level to GDS and its views, runs the frozen level's `signoff run` beside the ECO
