@@ -82,7 +82,7 @@ Closed for release 1.1: the RTL and its specification, the locked bench at RTL (
 runs, coverage, mutants) and on both netlists (gatesim 24 of 24 on each level), the trial
 (run 14a), and the frozen level, SIGNOFF PASS in run 14c. The `[frozen]` table
 (`signoff/cayambe_acq_eco_frozen.toml`) and `runs/signoff.csv` are the ones that run 14c
-wrote. Nothing is pending: `signoff/pending` is empty. CI passes (512 s at `35e8b80`).
+wrote. Nothing is pending: `signoff/pending` is empty. CI passes (514 s at `3088ebe`).
 
 Open:
 
@@ -168,8 +168,7 @@ unconstrained endpoint, a constraint that matches nothing, an illegal macro or a
 unconnected supply, and holds the placed design to the floorplan and scan targets), and
 `signoff run --early` on the placed database, side by side at four threads each, then
 `signoff run --only lock,design` on the ECO configuration, after the revised kit that it
-names. CI at `35e8b80` took 512 s in a fresh clone with an empty `HOME`, beside a running
-build.
+names. CI at `3088ebe` took 514 s in a fresh clone with an empty `HOME`.
 
 `make signoff` rebuilds both levels from a clean checkout and signs them off: it builds the
 frozen level to GDS and its views, runs the frozen level's `signoff run` beside the ECO
