@@ -61,8 +61,10 @@ scan ports on the south edge on met2. The east edge has no pins.
 Layers, supply and keep-outs
 ----------------------------
 
-Signals inside the block are routed on met1 to met4, clock nets on met3 and met4; li1
-carries only cell and SRAM pin shapes. The abstract therefore blocks li1 to met4 over the
+Signals inside the block are routed on met1 to met4; li1 carries only cell and SRAM pin
+shapes. Clock nets are given met3 and met4, but the global router keeps that range only for
+clock nets that drive no register or SRAM clock pin, and some clock nets lie on met1 and
+met2 (run 14, in its record). The abstract therefore blocks li1 to met4 over the
 whole die except for the pin openings. The chip must not route across the block below
 met5, and should leave the pin edges free of its own cells for at least one routing
 pitch so that its router reaches the pins.
@@ -79,9 +81,9 @@ The eight SRAMs keep a 2.72 um halo, and each SRAM edge with pins keeps two more
 free for pin escapes. These keep-outs are inside the block and need nothing from the
 chip.
 
-Static IR drop, fed over all the met5 straps at the workload's power (102.1 mW in the ECO
-level, 83 mW of it in the SRAMs, whose power is an estimate), is 0.049% on each rail in
-both levels' sign-off (run 13: 0.874 mV on VPWR, 0.885 mV on VGND, both beside a snapshot
+Static IR drop, fed over all the met5 straps at the workload's power (102.4 mW in the ECO
+level, 82.9 mW of it in the SRAMs, whose power is an estimate), is 0.049% on each rail in
+both levels' sign-off (run 15: 0.874 mV on VPWR, 0.885 mV on VGND, both beside a snapshot
 SRAM). The chip's own drop to the straps comes on top.
 
 Timing
@@ -122,7 +124,7 @@ holds every crossing inside itself. Each input is assumed to be driven by
 ``sky130_fd_sc_hd__buf_2`` and each output to drive 20 fF.
 
 Clock insertion delay from each clock port to the registers (ns, min / max / mean), on the
-ECO level's extracted parasitics under the revised kit (run 13, ``make clock-report``), for
+ECO level's extracted parasitics under the revised kit (run 15, ``make clock-report``), for
 a top that balances its own tree to the block:
 
 .. list-table::
@@ -134,23 +136,23 @@ a top that balances its own tree to the block:
      - tt
      - ff
    * - acq_clk
-     - 5,624
-     - 4.278 / 5.163 / 4.686
-     - 2.392 / 2.906 / 2.629
-     - 1.584 / 1.929 / 1.748
+     - 4,642
+     - 4.091 / 5.142 / 4.483
+     - 2.323 / 2.890 / 2.521
+     - 1.543 / 1.901 / 1.670
    * - hclk
      - 700
-     - 1.752 / 1.860 / 1.811
-     - 0.997 / 1.069 / 1.033
-     - 0.673 / 0.719 / 0.694
+     - 1.772 / 1.920 / 1.872
+     - 1.010 / 1.095 / 1.067
+     - 0.680 / 0.734 / 0.717
    * - smp_clk
      - 215
-     - 1.538 / 1.564 / 1.551
-     - 0.873 / 0.888 / 0.880
-     - 0.591 / 0.601 / 0.596
+     - 1.519 / 1.570 / 1.549
+     - 0.862 / 0.891 / 0.879
+     - 0.585 / 0.606 / 0.597
 
 In shift mode the one test clock reaches the same registers with the same insertion. The
-frozen level's insertion is up to 0.13 ns shorter (run 13, in its record).
+frozen level's insertion is up to 0.15 ns shorter (run 15, in its record).
 
 The SRAMs have only a typical view in the kit. The flow reads it at both corners and the
 SDC derates its cells by 10% (late 1.10, early 0.90), so every path through an SRAM, in
@@ -171,7 +173,7 @@ Test
 In scan shift the tester drives one 25 MHz clock into ``acq_clk``, ``hclk`` and
 ``smp_clk`` with ``test_mode`` and ``scan_en`` high and the resets high. The eight
 chains run from ``scan_in[k]`` to ``scan_out[k]``: chains 0 to 5 hold the acq_clk
-flops (936 or 937 each), chain 6 the hclk flops (700) and chain 7 the smp_clk flops
+flops (773 or 774 each), chain 6 the hclk flops (700) and chain 7 the smp_clk flops
 (215). In capture, ``scan_en`` is low and ``test_mode`` stays high, which bypasses the
 reset synchronisers. In functional mode both are tied low by the chip.
 ``flow/constraints/cayambe_acq_shift.sdc`` times the shift mode.
@@ -179,21 +181,22 @@ reset synchronisers. In functional mode both are tied low by the chip.
 What the ECO changed
 --------------------
 
-The ECO level is the frozen database repaired in place under the revised kit (run 13):
+The ECO level is the frozen database repaired in place under the revised kit (run 15):
 no port, pin, pin order, outline or macro moved, the logic is the frozen netlist's up to
 sizes and buffers, and signoff's frozen check holds every other cell in its frozen place.
-Against the frozen level's 55,944 standard cells (fill, decap and taps left out of both
+Against the frozen level's 44,071 standard cells (fill, decap and taps left out of both
 counts), ``make eco-changes`` counts:
 
-- 110 cells added: 63 antenna diodes, 29 signal buffers (``buf_2`` to ``buf_16``) from repair
-  and beside slow SRAM inputs, 10 hold delay cells (``dlygate4sd3_1``) and 8 clock buffers
-  (``clkbuf_4`` to ``clkbuf_16``, a twin of an overloaded clock driver among them);
-- 20 cells removed: port-register clock balance buffers that the revised RC leaves surplus;
-- 186 cells resized, most one drive up (buffers, scan flops, small gates), and 93 of them
-  moved to the nearest free sites;
-- in all 409 changes, 0.73% of the frozen cells, against the 5% that the ECO may change.
+- 146 cells added: 96 antenna diodes, 32 signal buffers (``buf_2`` to ``buf_16``) from the
+  repair rounds' slew, load and setup repair, 14 clock buffers (``clkbuf_4`` to
+  ``clkbuf_16``, one of them halfway along a slow clock net) and 4 hold delay cells
+  (``dlygate4sd3_1``);
+- no cell removed;
+- 155 cells resized, most one drive up (small gates and buffers), and 65 of them moved to
+  the nearest free sites;
+- in all 366 changes, 0.83% of the frozen cells, against the 5% that the ECO may change.
 
-No instance of a banned cell is left (0 of 53,335 standard cells, ``make check-banned`` in
-run 13). The views of the
+No instance of a banned cell is left (0 of 41,510 standard cells, ``make check-banned`` in
+run 15). The views of the
 ECO level differ from the frozen level's in the cells above, their routing, and the revised
 extraction behind the Liberty models and SPEF.

@@ -576,5 +576,6 @@ half-cycle SRAM reads +3.304 ns. The views of both levels were read back at ss a
 The ECO level's setup at ss (+0.076 ns) is thinner than release 1.0's (+0.154 ns); the
 patch sizes only below +0.05 ns. Run 14e is not a clean-checkout run: the stages up to the
 clock tree came from the trial, and the route to the route fix from runs 14c and 14d with
-the same contents. The run of record, from a clean checkout at the release commit, and
-``signoff run --release`` on both levels have not been run.
+the same contents. The run of record, from a clean checkout at ``1eaf48f`` with
+``signoff run --release`` on both levels, is run 15 (15_release_signoff.rst); it gave the
+same databases.

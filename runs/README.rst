@@ -258,3 +258,23 @@ has a short record beside this file.
      - 0 (KLayout deck)
      - 400,804
      - 14_one_fft_path.rst
+   * - release 1.1 run, make signoff, frozen level (run 15)
+     - 1eaf48f
+     - GDS, views, whole signoff run, own checks; SIGNOFF PASS, --release PASS (database as run 14e)
+     - +0.759
+     - 0
+     - +0.160 (ss), +0.018 (ff)
+     - 0
+     - 0 (KLayout deck)
+     - 399,574
+     - 15_release_signoff.rst
+   * - release 1.1 run, make signoff, ECO level (run 15)
+     - 1eaf48f
+     - GDS, views, whole signoff run, own checks; SIGNOFF PASS, --release PASS (database as run 14e)
+     - +0.076 (revised kit)
+     - 0
+     - +0.320 (ss), +0.060 (ff)
+     - 0
+     - 0 (KLayout deck)
+     - 400,804
+     - 15_release_signoff.rst

@@ -9,53 +9,49 @@ over AHB-Lite and reporting on a 64-bit valid/ready port.
 
 <img src="runs/final_eco.png" alt="routed layout, ECO level" width="600">
 
-The ECO level's routed design (run 14e): eight SRAMs in two rows, the lane groups, the FFT
+The ECO level's routed design (run 15): eight SRAMs in two rows, the lane groups, the FFT
 path and the energy logic in the channel between them, and the host logic under the north
 pins.
 
-## Release 1.1, in progress
+## Release 1.1, the current release
 
-The head carries release 1.1: at LANES = 16 the block keeps one FFT path and one squaring
-pipeline where release 1.0 had two of each (LANES/16 of each, two at 32 lanes), the grid
-banks select each macro by its lane group, and each lane group keeps its own saturating
-adder (Cayambe-ACQ specification, sections FFT and energy units and Block schedule at 16
-lanes). Its RTL is frozen at `9fe66c9` and differs from release 1.0's, so the release 1.0
-figures further down do not describe the head. Function, ports, clocks, modes, macros, pin
-order and outline are release 1.0's.
+Release 1.1 is the commit that carries run 15's records (runs/15_release_signoff.rst); its
+RTL, flow, constraints and configurations are those of commit `1eaf48f`, at which run 15
+ran. At LANES = 16 the block keeps one FFT path and one squaring pipeline where release 1.0
+had two of each (LANES/16 of each, two at 32 lanes), the grid banks select each macro by its
+lane group, and each lane group keeps its own saturating adder (Cayambe-ACQ specification,
+sections FFT and energy units and Block schedule at 16 lanes). Its RTL was frozen at
+`9fe66c9`. Function, ports, clocks, modes, macros, pin order and outline are release 1.0's.
 
-Both levels of release 1.1 were built and run through sign-off in run 14e
-(runs/14_one_fft_path.rst), in a clone with the locked files beside it, at `6126010`:
+Run 15 is one `make signoff SIGNOFF_RECORD=--record` in a fresh clone at `1eaf48f`, with
+the locked files beside it and an empty build folder, which took 3 h 14 min and ended with exit
+status 0:
 
 - the **frozen level**: **SIGNOFF PASS** (29 checks passed, `lock` judged) and every own
-  check passing;
+  check passing; then `signoff run --release`: **SIGNOFF PASS** (30);
 - the **ECO level** under the revised kit: **SIGNOFF PASS** (30 checks passed, `lock` and
-  `frozen` judged) and every own check passing with no banned cell allowed.
+  `frozen` judged) and every own check passing with no banned cell allowed; then `signoff
+  run --release`: **SIGNOFF PASS** (31).
 
-Run 14e is not the run of record. Its stages up to the clock tree came from the trial's
-build, and its route to route fix stages from runs 14c and 14d (their stamps matched, and
-the route repair and route fix databases of run 14d had the same MD5 as run 14c's); the
-ECO's `[frozen]` table was regenerated between the ECO build and its sign-off. Release 1.1
-is therefore not released: the run of record, one `make signoff SIGNOFF_RECORD=--record`
-from a clean checkout at the release commit with the locked files beside it, has not been
-run, and neither has `signoff run --release` on 1.1.
+Its frozen and ECO databases are byte for byte those of run 14e, the last of the release's
+development runs (runs/14_one_fft_path.rst). The chip takes the ECO level's views;
+`doc/integration.rst` describes release 1.1's.
 
-## Release 1.0, the current release
+## Release 1.0, the previous release
 
 Release 1.0 is commit `e83e046`, which carries run 13's records; its RTL, flow,
 constraints and configurations are those of commit `307a033`, at which run 13 ran. Both
-levels passed there: the frozen level **SIGNOFF PASS** (29 checks, `lock` judged) and
-`--release` PASS (30), the ECO level **SIGNOFF PASS** (30 checks, `lock` and `frozen`
-judged) and `--release` PASS (31), from one `make signoff SIGNOFF_RECORD=--record` in a
-fresh clone with an empty build folder (4 h 16 min; runs/13_release_signoff.rst). The chip
-takes release 1.0's ECO views; `doc/integration.rst` still describes them.
+levels passed there, the frozen level with `--release` PASS (30) and the ECO level with
+`--release` PASS (31), from one `make signoff SIGNOFF_RECORD=--record` in a fresh clone (4 h
+16 min; runs/13_release_signoff.rst).
 
 ## Targets
 
-Release 1.1's figures are from run 14e at `6126010` (signoff's own report of each level,
+Release 1.1's figures are from run 15 at `1eaf48f` (signoff's own report of each level,
 the clock and SRAM read reports, `make kit-timing`'s path groups and the project's own
 checks), release 1.0's from run 13.
 
-| target | limit | 1.1 frozen (run 14e) | 1.1 ECO (run 14e) | 1.0 frozen / ECO (run 13) |
+| target | limit | 1.1 frozen (run 15) | 1.1 ECO (run 15) | 1.0 frozen / ECO (run 13) |
 |---|---|---|---|---|
 | setup, every corner, both modes, 5% OCV | WNS >= 0 | +0.759 ns at ss; +15.751 ns in shift | +0.076 ns at ss; +15.827 ns in shift | +0.328 / +0.154 ns at ss |
 | hold, every corner, both modes | >= 0 | +0.160 ss, +0.056 tt, +0.018 ff ns | +0.320 ss, +0.126 tt, +0.060 ff ns | +0.071 / +0.042 ns at ff |
@@ -79,24 +75,10 @@ checks), release 1.0's from run 13.
 
 Closed for release 1.1: the RTL and its specification, the locked bench at RTL (all twelve
 runs, coverage, mutants) and on both netlists (gatesim 24 of 24 on each level), the trial
-(run 14a), and both levels, SIGNOFF PASS in run 14e with every own check passing. The
-`[frozen]` table (`signoff/cayambe_acq_eco_frozen.toml`) and `runs/signoff.csv` are the
-ones that run 14e wrote. Nothing is pending: `signoff/pending` is empty. CI passes (467 s
-at `7bb49bd`).
-
-The route patch changed twice in this release's runs. In run 14c its rule for a driver at
-its largest size (a `buf_8` beside it for all loads) made an ECO net slower (0.849 ns
-against 0.75): a largest-size driver now keeps a net within the limit, and a net over it
-gets its buffer halfway along, outside the macros (run 14d). Run 14d's ECO level then
-missed setup by 0.023 ns after the route fix round, which routes every net again with no
-setup repair after it; the patch now sizes up cells on paths under +0.05 ns at ss (run
-14e). Both changes are in runs/14_one_fft_path.rst with the stage logs' lines.
-
-Open:
-
-- the run of record of release 1.1 and its `--release` runs. Until then the README's
-  release 1.1 figures come from run 14e, not from a clean checkout; `doc/integration.rst`
-  still describes release 1.0's views.
+(run 14a), and both levels, SIGNOFF PASS and `--release` SIGNOFF PASS in run 15 with every
+own check passing. The `[frozen]` table (`signoff/cayambe_acq_eco_frozen.toml`) and
+`runs/signoff.csv` are the ones that run 15 wrote (equal to the committed ones). Nothing is
+pending: `signoff/pending` is empty. CI passes (CI_FIGURE).
 
 Not done or not judged: signoff's DRC run notes that it did not check density, and it reads
 the SRAMs as black boxes.
@@ -108,24 +90,30 @@ starts a block's read on its 16-cycle frame, and the first of the run's four gap
 mean is 8,193. Power did not fall: 101.9 mW against 101.9 mW, since the SRAMs take 82.9 mW
 and the second path and pipeline of release 1.0 were clock-gated for the half of each block
 in which they were idle, so the one path now does the same switching. Hold at ff is
-+0.018 ns on the frozen level. Five mutants survive: `read_valid` never reset in the FFT
-unit (equivalent under the interface's reset rule), a new one that adds G1 port-1 reads
-whose data no output uses (power only), and three outside the changed logic, as in release
-1.0; release 1.0's survivor on the FFT's `pending` branch is now caught. The SRAMs have only
-a typical view, derated by 10%, so every SRAM path, in sign-off and in the Liberty views, is
-an estimate. The route repair and route fix rounds route every signal net again, since an
-incremental detailed route after a wide repair left shorts against the kept wires
-(runs/08); only the route patch, which touches a handful of nets, routes incrementally. The
-router laid some clock nets on met1 and met2 in run 14 although clock nets are given met3
-and met4. Probes on run 14's databases (runs/14_one_fft_path.rst, runs/probes) place the
-cause in the global router: it gives the clock layers only to clock nets that drive no
-register or macro clock pin, and for some of those a second `global_route` in one session,
-or the antenna repair's reroute, leaves them on met1 and met2 all the same. The flow is
-not changed for it; the route patch mends the clock nets that break a slew limit (a clock
-buffer halfway along a net over 0.75 ns, a leaf moved beside its flip-flops). The ECO
-level's setup at ss (+0.076 ns) is thinner than release 1.0's (+0.154 ns). The ECO counts placed cells as signoff does, with antenna diodes in
-`placed_cells` but not in `cells_added`, so its changed-share goal keeps the ECO's new
-diodes in the denominator; `make eco-changes` counts them as added.
++0.018 ns on the frozen level. The ECO level's setup at ss (+0.076 ns) is thinner than
+release 1.0's (+0.154 ns); the route patch sizes cells up only below +0.05 ns. Five mutants
+survive: `read_valid` never reset in the FFT unit (equivalent under the interface's reset
+rule), a new one that adds G1 port-1 reads whose data no output uses (power only), and
+three outside the changed logic, as in release 1.0; release 1.0's survivor on the FFT's
+`pending` branch is now caught. The SRAMs have only a typical view, derated by 10%, so every
+SRAM path, in sign-off and in the Liberty views, is an estimate. The route repair and route
+fix rounds route every signal net again, since an incremental detailed route after a wide
+repair left shorts against the kept wires (runs/08); only the route patch, which touches a
+handful of nets, routes incrementally. The router laid some clock nets on met1 and met2
+although clock nets are given met3 and met4. Probes on run 14's databases
+(runs/14_one_fft_path.rst, runs/probes) place the cause in the global router: it gives the
+clock layers only to clock nets that drive no register or macro clock pin, and for some of
+those a second `global_route` in one session, or the antenna repair's reroute, leaves them
+on met1 and met2 all the same. The flow is not changed for it; the route patch mends the
+clock nets that break a slew limit (a clock buffer halfway along a net over 0.75 ns, a leaf
+moved beside its flip-flops). The ECO counts placed cells as signoff does, with antenna
+diodes in `placed_cells` but not in `cells_added`, so its changed-share goal keeps the ECO's
+new diodes in the denominator; `make eco-changes` counts them as added.
+
+The route patch changed twice during release 1.1's runs: a net over the slew limit whose
+driver is at its largest size gets a buffer halfway along it (run 14d), and paths under
++0.05 ns at ss get their cells sized up (run 14e). Both changes are in
+runs/14_one_fft_path.rst with the stage logs' lines.
 
 ## Hand-off views
 
@@ -139,7 +127,7 @@ with every value resolved and the reasons of the exceptions kept, and the north-
 order. The flow then reads each SDC in two bare `sta` sessions on the views alone, one at
 ss and one at ff, each with its corner's Liberty and SPEF, the LEF in OpenROAD beside the
 kit's technology LEF and the GDS in KLayout (`views_read.txt`). The read-back at ff came in
-at `6ee6e30`; it was run on run 13's views and on both levels' views of runs 14d and 14e. The integration notes (`doc/integration.rst`) describe the views.
+at `6ee6e30`; it was run on run 13's views and on both levels' views of runs 14d, 14e and 15. The integration notes (`doc/integration.rst`) describe the views.
 
 ## Required tools
 
