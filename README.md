@@ -15,7 +15,7 @@ pins.
 
 ## Release 1.1, the current release
 
-Release 1.1 is the commit that carries run 15's records (runs/15_release_signoff.rst); its
+Release 1.1 is commit `301ec23`, which carries run 15's records (runs/15_release_signoff.rst); its
 RTL, flow, constraints and configurations are those of commit `1eaf48f`, at which run 15
 ran. At LANES = 16 the block keeps one FFT path and one squaring pipeline where release 1.0
 had two of each (LANES/16 of each, two at 32 lanes), the grid banks select each macro by its
@@ -78,7 +78,7 @@ runs, coverage, mutants) and on both netlists (gatesim 24 of 24 on each level), 
 (run 14a), and both levels, SIGNOFF PASS and `--release` SIGNOFF PASS in run 15 with every
 own check passing. The `[frozen]` table (`signoff/cayambe_acq_eco_frozen.toml`) and
 `runs/signoff.csv` are the ones that run 15 wrote (equal to the committed ones). Nothing is
-pending: `signoff/pending` is empty. CI passes (CI_FIGURE).
+pending: `signoff/pending` is empty. CI passes (510 s at `301ec23`).
 
 Not done or not judged: signoff's DRC run notes that it did not check density, and it reads
 the SRAMs as black boxes.
@@ -161,7 +161,7 @@ unconstrained endpoint, a constraint that matches nothing, an illegal macro or a
 unconnected supply, and holds the placed design to the floorplan and scan targets), and
 `signoff run --early` on the placed database, side by side at four threads each, then
 `signoff run --only lock,design` on the ECO configuration, after the revised kit that it
-names. CI at `7bb49bd` took 467 s in a fresh clone with an empty `HOME`. `.ci/run` stops
+names. CI at `301ec23` took 510 s in a fresh clone with an empty `HOME`. `.ci/run` stops
 first if a tool is missing or `PYTHON_EXE` does not name a Python with the klayout module.
 
 `make signoff` rebuilds both levels from a clean checkout and signs them off: it builds the
