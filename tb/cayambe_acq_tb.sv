@@ -2420,6 +2420,39 @@ module cayambe_acq_tb;
       wait_idle();
     end
 
+    // hresetn released while acq_rst_n is still low, with a job write in the first hclk cycle
+    // after hresetn rises, and acq_rst_n released in each half acq_clk cycle after it: a write
+    // refused with ERROR leaves no job behind, and BUSY falls once nothing is owed
+    for (int k = 0; k < 10; k++) begin
+      if (verbose)
+        $display("%0.1f ns: job write after hresetn, acq_rst_n released %0d half cycles later", $realtime, k);
+      hreset_assert(MAX_EXP);
+      acq_cycles(3);
+      t = $realtime;
+      acq_reset_assert();
+      wait_until(t + reset_hold_ns());
+      ctrl = search_ctrl(8'(tag), 5'(below(32)), 6'(1 + below(32)), 11'(below(2046)));
+      tag = tag + 1;
+      e = add_expected(E_INVALID, -1, 0, ctrl[31:24], ctrl[17:12], 1'b0, 1'b0);
+      fork
+        begin
+          @(posedge hclk);
+          #1;
+          hresetn = 1'b1;
+          job_ctrl_write_now(ctrl);
+          settle_expected(e);
+        end
+        begin
+          @(posedge hclk);
+          #(1.0 + 0.5 * real'(k) * acq_period);
+          acq_reset_release(1'b1);
+        end
+      join
+      if (verbose)
+        $display("%0.1f ns: job write after hresetn: error %0d, reported %0d", $realtime, job_error, exp_done[e]);
+      wait_idle();
+    end
+
     // acq_rst_n in each acq_clk cycle after a report is taken
     for (int k = 0; k < 6; k++) begin
       if (verbose)
