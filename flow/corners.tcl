@@ -104,7 +104,7 @@ proc report_stage {stage} {
     set block [ord::get_db_block]
     set units [[ord::get_db_tech] getDbUnitsPerMicron]
     foreach inst [$block getInsts] {
-        if {![regexp {^hold\d+$} [$inst getName]]} continue
+        if {![regexp {^hold(\d+|_patch\w*)$} [$inst getName]]} continue
         set master [$inst getMaster]
         incr hold_count
         set hold_area [expr {$hold_area + double([$master getWidth]) * [$master getHeight] / $units / $units}]

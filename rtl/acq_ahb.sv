@@ -1,7 +1,8 @@
 // AHB-Lite registers, job FIFO write side and acq status mirror
 //
 // Register reads and writes complete without wait states. A JOB_CTRL write is
-// checked in its first data cycle, pushed into the job FIFO and then held with
+// checked in its first data cycle once the acq reset flag has settled after
+// hresetn (before that it waits), pushed into the job FIFO and then held with
 // wait states until the FIFO reports the entry visible in acq_clk. The acq-side
 // status is copied into hclk by a request and acknowledge toggle pair that runs
 // all the time.
@@ -13,7 +14,9 @@ module acq_ahb #(
   input  logic        acq_clk,
   input  logic        acq_rst_n,
   input  logic        acq_reset,
+  input  logic        acq_settled,
   input  logic        sample_reset,
+  input  logic        sample_settled,
   input  logic        host_reset,
   input  logic        ahb_hsel,
   input  logic [11:0] ahb_haddr,
@@ -97,8 +100,9 @@ module acq_ahb #(
   assign job_refused = search_invalid || job_full || acq_reset;
   // The entry is stored in every JOB_CHECK cycle and pushed only when the checks pass,
   // so the checks on ahb_hwdata reach the FIFO pointer alone and not every storage enable.
+  // Until acq_settled the flag does not yet show acq_rst_n, so the check waits.
   assign job_store = state == JOB_CHECK;
-  assign job_push = state == JOB_CHECK && !job_refused;
+  assign job_push = state == JOB_CHECK && acq_settled && !job_refused;
   assign job_entry = {job_freq, ahb_hwdata};
 
   assign ahb_hreadyout = state == IDLE || state == ERROR_LAST;
@@ -122,7 +126,9 @@ module acq_ahb #(
       case (state)
         JOB_CHECK: begin
           job_word <= ahb_hwdata;
-          if (job_refused) begin
+          if (!acq_settled) begin
+            state <= JOB_CHECK;
+          end else if (job_refused) begin
             state <= ERROR_WAIT;
           end else begin
             state <= JOB_WAIT;
@@ -163,9 +169,11 @@ module acq_ahb #(
   end
 
   // read data
+  // A reset flag that has not yet settled after hresetn reads "in reset".
   logic [31:0] status;
 
-  assign status = {19'd0, mirror_snap_seq, job_count, 2'b00, job_full, sample_reset, acq_reset,
+  assign status = {19'd0, mirror_snap_seq, job_count, 2'b00, job_full, sample_reset || !sample_settled,
+                   acq_reset || !acq_settled,
                    mirror_capturing, mirror_snap_valid, !mirror_fresh || pushed_count != mirror_done};
 
   always_comb begin

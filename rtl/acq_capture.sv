@@ -62,7 +62,8 @@ module acq_capture (
     .rst_n         (acq_rst_n),
     .test_mode     (test_mode),
     .foreign_rst_n (smp_rst_n),
-    .foreign_reset (sample_reset)
+    .foreign_reset (sample_reset),
+    .settled       ()
   );
 
   acq_reset_sync engine_reset_sync (
@@ -70,7 +71,8 @@ module acq_capture (
     .rst_n         (smp_rst_n),
     .test_mode     (test_mode),
     .foreign_rst_n (acq_rst_n),
-    .foreign_reset (engine_reset)
+    .foreign_reset (engine_reset),
+    .settled       ()
   );
 
   assign smp_ready = !sample_reset;

@@ -41,7 +41,9 @@ module cayambe_acq #(
   // stages. Job FIFO pointers and the mirror toggles cross through three, so a
   // clear is always seen no later than the pointer or toggle that the reset moved.
   logic acq_reset_host;
+  logic acq_reset_host_settled;
   logic sample_reset_host;
+  logic sample_reset_host_settled;
   logic host_reset_acq;
 
   acq_reset_sync acq_reset_host_sync (
@@ -49,7 +51,8 @@ module cayambe_acq #(
     .rst_n         (hresetn),
     .test_mode     (test_mode),
     .foreign_rst_n (acq_rst_n),
-    .foreign_reset (acq_reset_host)
+    .foreign_reset (acq_reset_host),
+    .settled       (acq_reset_host_settled)
   );
 
   acq_reset_sync sample_reset_host_sync (
@@ -57,7 +60,8 @@ module cayambe_acq #(
     .rst_n         (hresetn),
     .test_mode     (test_mode),
     .foreign_rst_n (smp_rst_n),
-    .foreign_reset (sample_reset_host)
+    .foreign_reset (sample_reset_host),
+    .settled       (sample_reset_host_settled)
   );
 
   acq_reset_sync host_reset_acq_sync (
@@ -65,7 +69,8 @@ module cayambe_acq #(
     .rst_n         (acq_rst_n),
     .test_mode     (test_mode),
     .foreign_rst_n (hresetn),
-    .foreign_reset (host_reset_acq)
+    .foreign_reset (host_reset_acq),
+    .settled       ()
   );
 
   // host interface and job FIFO
@@ -92,7 +97,9 @@ module cayambe_acq #(
     .acq_clk       (acq_clk),
     .acq_rst_n     (acq_rst_n),
     .acq_reset     (acq_reset_host),
+    .acq_settled   (acq_reset_host_settled),
     .sample_reset  (sample_reset_host),
+    .sample_settled (sample_reset_host_settled),
     .host_reset    (host_reset_acq),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr[11:0]),

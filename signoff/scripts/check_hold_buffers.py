@@ -7,8 +7,9 @@ from checklib import fail, finish, guarded, need_file, physical_text, read_block
 
 NAME = "hold_buffers"
 
-# OpenROAD 26Q2 repair_timing -hold names every buffer it inserts hold<N>
-HOLD_NAME = re.compile(r"^hold\d+$")
+# the flow's hold cells: repair_timing -hold names its buffers hold<N> (OpenROAD 26Q2), and the
+# route patch names its delay cells hold_patch
+HOLD_NAME = re.compile(r"^hold(\d+|_patch\w*)$")
 
 
 def read_names(path):
@@ -53,8 +54,10 @@ def main():
     share = 100.0 * hold_area / total_area
     um2 = db.getTech().getDbUnitsPerMicron() ** 2
 
-    rule = "instance name hold<N>" + (f" or listed in {args.names}" if args.names else "")
+    rule = "instance name hold<N> or hold_patch" + (f" or listed in {args.names}" if args.names else "")
     print(f"{NAME}: rule {rule}; {physical_text(physical)}")
+    patch = sum(1 for inst in hold if inst.getName().startswith("hold_patch"))
+    print(f"{NAME}: {len(hold) - patch} from hold repair, {patch} from the route patch")
     for master, number in sorted(Counter(inst.getMaster().getName() for inst in hold).items()):
         print(f"{NAME}: {master} {number}")
     finish(NAME, share < args.limit_pct,
