@@ -57,7 +57,8 @@ flow run that shows it. Bench runs are named by their plusargs.
      - A reset of one domain alone leaves a toggle or handshake half done on the other
        side, so the acq side sees a capture that was never written, or a sample reset
        splices two captures under one tag.
-     - Either domain's reset clears both sides of every crossing between them.
+     - Either domain's reset, held for the minimum length, clears both sides of every
+       crossing between them.
        Captures travel in the job FIFO, and a sample-domain reset aborts a capture and
        leaves the snapshot invalid.
      - ``test=reset_hclk``, ``test=reset_acq``, ``test=reset_smp``: each reset alone
@@ -70,7 +71,8 @@ flow run that shows it. Bench runs are named by their plusargs.
        and is lost. ``st_valid`` is dropped the same way.
      - Each reset is released synchronously by the system and drives its own domain
        directly, with recovery and removal timed. It is synchronised only into the
-       other domains.
+       other domains. A job write in the first hclk cycle after ``hresetn`` takes one
+       more wait state, while the flag of ``acq_rst_n`` samples it.
      - The three reset runs: an AHB transfer, an ``st_valid`` load and a sample in the
        first cycle after each reset ends.
    * - DR-7
@@ -80,8 +82,11 @@ flow run that shows it. Bench runs are named by their plusargs.
        reset.
      - A job write completes only on the acq domain's acknowledgement (wait states),
        with ERROR if the acq reset flag rises first. The same flag flushes the FIFO's
-       write side.
+       write side. After ``hresetn`` the check waits until the flag has sampled
+       ``acq_rst_n``, so a refused write never leaves a job.
      - ``test=reset_acq``: ``acq_rst_n`` asserted in each hclk cycle of a job write.
+       ``test=reset_all``: a job write in the first hclk cycle after ``hresetn``, with
+       ``acq_rst_n`` released in each half acq_clk cycle over the next five.
    * - DR-8
      - high
      - Four macros (2,732.4 um) with 55 to 60 um gaps do not fit a core that is 2,915
@@ -106,7 +111,10 @@ flow run that shows it. Bench runs are named by their plusargs.
        pointer, so a stale job is popped.
      - The other domain's reset enters as a synchronous clear (assertion and release
        synchronised, two stages), and pointers and toggles cross through three stages,
-       so the clear always comes first. The minimum reset length covers both.
+       so the clear always comes first. Until the two stages have sampled the other
+       reset after the domain's own reset, STATUS reads the flag as in reset and a job
+       write's check waits. The minimum reset length (489 ns and 8 cycles of each
+       clock) covers both.
      - ``test=reset_hclk`` and ``test=reset_all``: resets in each cycle of a transfer
        between clocks, with no job appearing that was not written.
    * - R2-2

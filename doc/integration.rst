@@ -164,8 +164,9 @@ Resets
 
 Each reset (``acq_rst_n``, ``hresetn``, ``smp_rst_n``) is asserted asynchronously and
 must be released synchronously to its own clock. Each must be held low for at least
-489 ns (8 smp_clk cycles) with all three clocks running, which covers the three-stage
-synchronisers of the other domains. Resets may overlap in any way.
+489 ns and at least 8 cycles of each of the three clocks, with all three clocks
+running, which covers the three-stage synchronisers of the other domains. Resets may
+overlap in any way.
 
 Test
 ----
@@ -175,7 +176,9 @@ In scan shift the tester drives one 25 MHz clock into ``acq_clk``, ``hclk`` and
 chains run from ``scan_in[k]`` to ``scan_out[k]``: chains 0 to 5 hold the acq_clk
 flops (773 or 774 each), chain 6 the hclk flops (700) and chain 7 the smp_clk flops
 (215). In capture, ``scan_en`` is low and ``test_mode`` stays high, which bypasses the
-reset synchronisers. In functional mode both are tied low by the chip.
+reset synchronisers. Capture pulses one clock port at a time, because the crossings
+between the three trees are not timed for a pulse on all three. In functional mode
+both are tied low by the chip.
 ``flow/constraints/cayambe_acq_shift.sdc`` times the shift mode.
 
 What the ECO changed

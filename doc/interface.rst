@@ -149,8 +149,8 @@ decodes ``ahb_hsel``. Every register is 32 bits wide and lives in the hclk domai
    * - 0x00
      - ID
      - R
-     - 0xCA7A0110
-     - [31:16] 0xCA7A, [15:8] version 0x01, [7:0] lane count (0x10)
+     - 0xCA7A0110 at 16 lanes, 0xCA7A0120 at 32
+     - [31:16] 0xCA7A, [15:8] version 0x01, [7:0] LANES (0x10 at 16 lanes, 0x20 at 32)
    * - 0x04
      - STATUS
      - R
@@ -170,16 +170,19 @@ decodes ``ahb_hsel``. Every register is 32 bits wide and lives in the hclk domai
      - TAG_LO
      - R
      - 0
-     - time tag of the current snapshot, bits [31:0]
+     - bits [31:0] of the tag of the last capture that started; it names the snapshot
+       while SNAP_VALID is 1
    * - 0x14
      - TAG_HI
      - R
      - 0
-     - [3:0] time tag bits [35:32], other bits 0
+     - [3:0] bits [35:32] of the same tag, other bits 0
 
 STATUS bits, all read-only. Fields marked *mirrored* come from the acq domain and
-are at most 40 hclk cycles old. All mirrored fields of one read are one copy, taken
-in one acq_clk cycle.
+are at most 10 hclk plus 5 acq_clk cycles old (14 hclk cycles at the nominal rates),
+as are TAG_LO and TAG_HI. All mirrored fields of one read are one copy, taken in one
+acq_clk cycle. The bounds in clock cycles in this document allow one cycle of
+synchroniser uncertainty at each crossing.
 
 .. list-table::
    :header-rows: 1
@@ -199,10 +202,10 @@ in one acq_clk cycle.
      - mirrored: a capture is writing the snapshot
    * - 3
      - ACQ_RESET
-     - the acq domain is in reset, as seen through the hclk synchroniser
+     - the acq domain is in reset, as seen through the hclk synchroniser (see Resets)
    * - 4
      - SMP_RESET
-     - the sample domain is in reset, as seen through the hclk synchroniser
+     - the sample domain is in reset, as seen through the hclk synchroniser (see Resets)
    * - 5
      - FULL
      - the job FIFO holds 8 jobs
@@ -229,11 +232,16 @@ and ``hready`` high is accepted in its address phase. It gets the ERROR response
   the acq domain enters reset before it acknowledges the job,
 * a search job has a window start above 2045 or a PRN outside 1 to 32.
 
-A failed write changes nothing. Reads and writes of ID, STATUS, JOB_FREQ, TAG_LO and
-TAG_HI take no wait states. A job write holds ``hreadyout`` low until the acq domain
-has the job in its FIFO, at most 24 hclk cycles when both clocks run at their
-nominal rates, and then completes with OKAY. IDLE and BUSY transfers get a
-zero-wait OKAY.
+A failed write changes nothing. Reads of every register, JOB_CTRL included, and
+writes of JOB_FREQ take no wait states. A job write holds ``hreadyout`` low until the
+acq domain has the job in its FIFO and then completes with OKAY. That takes at most
+6 hclk plus 5 acq_clk cycles of wait states (10 at the nominal rates). A job write
+that the check refuses (FIFO full, acq domain in reset, invalid search) gets its
+ERROR response after one wait state. One that is waiting when the acq domain enters
+reset gets it within the same bound as an OKAY. A job write whose address phase is
+in the first hclk cycle after ``hresetn`` rises takes one wait state more, because
+its check waits until the hclk side has sampled ``acq_rst_n``. IDLE and BUSY
+transfers get a zero-wait OKAY.
 
 Jobs
 ----
@@ -277,12 +285,26 @@ A **capture** starts when every earlier job has finished reading the snapshot, a
 every later job waits until the capture has completed or aborted. It clears
 SNAP_VALID at its start, writes 1,023 words, sets SNAP_VALID and toggles SNAP_SEQ at
 its end. It produces no report. If the sample domain is in reset when the capture
-is due, it waits until that reset ends.
+is due, it waits until that reset ends. When ``smp_rst_n`` falls between a capture's
+job write and word 0's first raw sample, the capture either aborts or waits and
+then runs. SNAP_VALID and SNAP_SEQ tell which: an abort leaves SNAP_VALID at 0 and
+SNAP_SEQ unchanged.
+
+A capture starts (SNAP_VALID falls in the acq domain) at most 1 acq_clk cycle after
+the jobs before it have finished reading the snapshot, or 1 hclk plus 6 acq_clk
+cycles after the end of its JOB_CTRL write's address phase if that is later (one
+hclk cycle more for the write just after ``hresetn``, as in Transfers). Word
+0's first raw sample follows within 1 acq_clk plus 5 smp_clk cycles. SNAP_VALID
+rises in the acq domain within 2 smp_clk plus 6 acq_clk cycles after the last raw
+sample. STATUS shows both changes once they are mirrored.
 
 A **search** correlates the snapshot against the 128 hypotheses from WINDOW, with
 the carrier word JOB_FREQ, and produces exactly one report. A search that starts
-while SNAP_VALID is 0 reads nothing and reports at once with the INVALID bit set
-and every other field but TAG, PRN and SNAP_SEQ zero.
+while SNAP_VALID is 0 reads nothing and reports with the INVALID bit set and every
+other field but TAG, PRN and SNAP_SEQ zero. With no job before it and room in the
+report FIFO, that report is offered within 1 hclk plus 9 acq_clk cycles after the
+end of its JOB_CTRL write's address phase (one hclk cycle more just after
+``hresetn``), often before the write's OKAY.
 
 Report word
 -----------
@@ -312,7 +334,7 @@ never drops a report.
      - Doppler bin of the peak, two's complement, -8 to +7
    * - 47
      - SATURATED
-     - some energy of this job's grid was clipped at 65,535
+     - some energy or grid-cell sum of this job exceeded 65,535 (and was clipped to it)
    * - 48
      - INVALID
      - the snapshot was not valid when the search started
@@ -342,10 +364,11 @@ that polls BUSY after its last job write never sees a false idle.
 
 After ``hresetn`` the hclk side counts from zero, and the jobs that the acq domain
 had already taken from the job FIFO stay owed until they finish. Until the first
-mirror after the release arrives, BUSY reads 1 (at most 8 hclk cycles at the
-nominal clock rates). A job whose JOB_CTRL write was cut by ``hresetn`` holds BUSY
-at 1 until it finishes if the acq domain took it before the reset arrived there,
-and is otherwise lost with the queued jobs and never sets BUSY.
+mirror after the release arrives, at most 5 hclk plus 4 acq_clk cycles after
+``hresetn`` rises (8 hclk cycles at the nominal rates), BUSY reads 1 and SNAP_VALID,
+CAPTURING, SNAP_SEQ, TAG_LO and TAG_HI read 0. A job whose JOB_CTRL write was cut by
+``hresetn`` holds BUSY at 1 until it finishes if the acq domain took it before the
+reset arrived there, and is otherwise lost with the queued jobs and never sets BUSY.
 
 System time and the time tag
 ----------------------------
@@ -374,9 +397,10 @@ Resets
 ------
 
 Each reset is asserted asynchronously and must be released synchronously to its own
-clock. Every reset must be held low for at least **8 smp_clk cycles (489 ns)** with
-all three clocks running, which covers the three-stage synchronisers of the other
-domains and their clear. Resets may overlap in any way.
+clock. Every reset must be held low for at least **489 ns and at least 8 cycles of
+each of the three clocks**, with all three clocks running, which covers the
+three-stage synchronisers of the other domains and their clear. Resets may overlap
+in any way.
 
 .. list-table::
    :header-rows: 1
@@ -385,11 +409,11 @@ domains and their clear. Resets may overlap in any way.
      - what it does
    * - ``acq_rst_n``
      - Clears the acq domain: queued and running jobs, the report FIFO
-       (``rpt_valid`` falls at once), the snapshot's valid flag, a running capture,
-       the time tag and system time (to 0). In the hclk domain it empties the job
-       FIFO's write side and sets STATUS.ACQ_RESET, so job writes get ERROR. In the
-       sample domain it stops the integrator. ``st_valid`` is ignored while it is
-       low.
+       (``rpt_valid`` falls at once), the snapshot's valid flag, SNAP_SEQ, a running
+       capture, the time tag and system time (to 0). In the hclk domain it empties
+       the job FIFO's write side and sets STATUS.ACQ_RESET, so job writes get ERROR.
+       In the sample domain it stops the integrator. ``st_valid`` is ignored while it
+       is low.
    * - ``hresetn``
      - Clears the AHB interface and JOB_FREQ, JOB_CTRL and the job FIFO's write side.
        In the acq domain it empties the job FIFO's read side, so queued jobs are
@@ -397,21 +421,29 @@ domains and their clear. Resets may overlap in any way.
    * - ``smp_rst_n``
      - Clears the sample domain. A running capture aborts, SNAP_VALID stays 0 and
        the capture counts as finished. STATUS.SMP_RESET is 1. A later capture waits
-       until the reset ends. Searches are not affected.
+       until the reset ends (Jobs gives the case of a capture that is starting).
+       Searches are not affected.
 
 After each reset ends, the port behind it takes part in the first cycle: an AHB
 transfer in the first hclk cycle after ``hresetn`` rises is handled normally, and
 ``st_valid`` in the first acq_clk cycle after ``acq_rst_n`` rises loads the counter.
-A job write that reaches the hclk side while STATUS.ACQ_RESET still reads 1 (up to
-four hclk cycles after ``acq_rst_n`` rises) gets ERROR and can be retried. The
-sample port has no handshake and is read from the first smp_clk edge after
-``smp_rst_n`` rises.
+A job write whose check finds STATUS.ACQ_RESET still at 1 gets ERROR and can be
+retried. The sample port has no handshake and is read from the first smp_clk edge
+after ``smp_rst_n`` rises.
+
+STATUS.ACQ_RESET follows ``acq_rst_n`` through two hclk stages. It reads 1 from at
+most 3 hclk cycles after ``acq_rst_n`` falls, and 0 from at most 3 hclk cycles after
+it rises. SMP_RESET follows ``smp_rst_n`` in the same way. In the first two hclk
+cycles after ``hresetn`` rises both read 1, because their synchronisers have not
+yet sampled the other resets.
 
 Order where requests meet
 -------------------------
 
 * A job write and a reset of the acq domain: the write gets OKAY only if the acq
-  domain took the job before the reset reached the hclk side. Otherwise ERROR.
+  domain took the job before the reset reached the hclk side. Otherwise it gets
+  ERROR and the job never runs. This holds for a write just after ``hresetn`` too,
+  since its check waits until the hclk side has sampled ``acq_rst_n``.
 * A capture and searches: they never overlap (Jobs above).
 * Energy read-modify-write and peak search use different grids. Port 0 never writes
   the address that port 1 reads in the same cycle, and every simulation asserts it.

@@ -126,7 +126,7 @@ Energy and grid
 For each hypothesis, bin and block, ``E = Xr**2 + Xi**2`` and
 ``e = min(E >> SCALE, 65535)``. The grid cell takes *e* at block 0 and
 ``min(cell + e, 65535)`` at blocks 1 to 3. The job's SATURATED bit is set when
-either minimum clips anywhere in its grid.
+either value exceeds 65,535 anywhere in its grid.
 
 Peak
 ~~~~
@@ -434,9 +434,10 @@ Sequencer to the host mirror: ``job_pop`` (counted as a job taken, even when a
 clear of the FIFO's read side cuts the pop), ``snap_valid``, ``capturing``,
 ``snap_seq``, ``done_count[5:0]``, ``tag[35:0]``. At most 17 jobs are owed at a
 time: 8 in the job FIFO, a capture in the sequencer, and 4 descriptors and 4
-reports in the peak unit. Fewer than 8 job writes complete while the mirror is up
-to 40 hclk cycles old, so the 6-bit counts of the host interface never drift 64
-apart.
+reports in the peak unit. A job write waits at least 3 hclk plus 2 acq_clk cycles
+for its acknowledgement, so fewer than 8 complete while the mirror ages (at most 10
+hclk plus 5 acq_clk cycles), and the 6-bit counts of the host interface never drift
+64 apart.
 
 Clocks, resets and modes
 ------------------------
