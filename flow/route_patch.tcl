@@ -270,8 +270,66 @@ dict for {name item} $slow_leaves {
 }
 default_dont_use
 
-# Each such leaf buffer moves to the middle of its registers, and its nets are routed again.
+# A leaf whose registers lie further apart than ROUTE_PATCH_LEAF_SPAN first gets a twin on the
+# same input, which takes the half of them further from the leaf. In run 16 a leaf drove two
+# registers 775 um apart, so that its middle was still 390 um from each (0.386 ns at ss).
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set number 0
+foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf_leaf_twin_(\d+)$} [$inst getName] -> n]} { set number [expr {max($number, $n + 1)}] }
+}
+set groups {}
 dict for {name item} $slow_leaves {
+    lassign $item inst registers slowest
+    set items [lmap iterm $registers {list $iterm {*}[db_pin_location $iterm]}]
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $registers] < 2 || ($width + $height) <= $::env(ROUTE_PATCH_LEAF_SPAN) * $units} {
+        dict set groups $name [list $inst $registers $slowest]
+        continue
+    }
+    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $items]
+    set middle [expr {[llength $sorted] / 2}]
+    set halves [list [lrange $sorted 0 $middle-1] [lrange $sorted $middle end]]
+    lassign [db_pin_location [$inst findITerm X]] x0 y0
+    set distances {}
+    foreach half $halves {
+        set cx [expr {[tcl::mathop::+ {*}[lmap item $half {lindex $item 1}]] / [llength $half]}]
+        set cy [expr {[tcl::mathop::+ {*}[lmap item $half {lindex $item 2}]] / [llength $half]}]
+        lappend distances [expr {abs($cx - $x0) + abs($cy - $y0)}]
+    }
+    if {[lindex $distances 0] > [lindex $distances 1]} {
+        lassign $halves far near
+    } else {
+        lassign $halves near far
+    }
+    set twin_name clkbuf_leaf_twin_$number
+    if {[$block findNet clknet_leaf_twin_$number] ne "NULL"} { error "route patch: net clknet_leaf_twin_$number exists" }
+    set twin [odb::dbInst_create $block [$inst getMaster] $twin_name]
+    if {$twin eq "NULL"} { error "route patch: no twin $twin_name beside $name" }
+    $twin setOrient [$inst getOrient]
+    $twin setLocation {*}[$inst getLocation]
+    $twin setPlacementStatus PLACED
+    [$twin findITerm A] connect [[$inst findITerm A] getNet]
+    set twin_net [odb::dbNet_create $block clknet_leaf_twin_$number]
+    $twin_net setSigType CLOCK
+    [$twin findITerm X] connect $twin_net
+    foreach item $far {
+        set iterm [lindex $item 0]
+        $iterm disconnect
+        $iterm connect $twin_net
+    }
+    puts [format "route patch: clock leaf %s, registers %.1f um apart, twinned by %s for %d of its %d registers" \
+        $name [expr {double($width + $height) / $units}] $twin_name [llength $far] [llength $registers]]
+    dict set groups $name [list $inst [lmap item $near {lindex $item 0}] $slowest]
+    dict set groups $twin_name [list $twin [lmap item $far {lindex $item 0}] $slowest]
+    incr number
+}
+
+# Each such leaf buffer and twin moves to the middle of its registers, and its nets are routed again.
+dict for {name item} $groups {
     lassign $item inst registers slowest
     set xs [lmap iterm $registers {lindex [db_pin_location $iterm] 0}]
     set ys [lmap iterm $registers {lindex [db_pin_location $iterm] 1}]
