@@ -270,14 +270,49 @@ dict for {name item} $slow_leaves {
 }
 default_dont_use
 
-# A leaf whose registers lie further apart than ROUTE_PATCH_LEAF_SPAN first gets a twin on the
-# same input, which takes the half of them further from the leaf. In run 16 a leaf drove two
-# registers 775 um apart, so that its middle was still 390 um from each (0.386 ns at ss).
+# A leaf whose registers lie further apart than ROUTE_PATCH_LEAF_SPAN first hands the half of
+# them further from it to a nearby leaf of the same clock, or else gets a twin on its input for
+# them. In run 16 a leaf drove two registers 775 um apart, so that its middle was still 390 um
+# from each (0.386 ns at ss), and the twin's long input net met other wires on met1.
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 set number 0
 foreach inst [$block getInsts] {
     if {[regexp {^clkbuf_leaf_twin_(\d+)$} [$inst getName] -> n]} { set number [expr {max($number, $n + 1)}] }
 }
+proc tree_root {inst} {
+    set depth 0
+    while {[regexp {__clkbuf_} [[$inst getMaster] getName]]} {
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} { return [list "" $depth] }
+        set inst [[$net getFirstOutput] getInst]
+        incr depth
+    }
+    return [list [$inst getName] $depth]
+}
+proc nearest_leaf {leaf items reach} {
+    set cx [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 1}]] / [llength $items]}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 2}]] / [llength $items]}]
+    set root [tree_root $leaf]
+    set best ""
+    set best_distance $reach
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {$inst eq $leaf || ![regexp {__clkbuf_} [[$inst getMaster] getName]]} continue
+        set output [$inst findITerm X]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        lassign [db_pin_location $output] x y
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$distance > $best_distance} continue
+        set registers 0
+        foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm isInputSignal] && [regexp {__s?df} [[[$iterm getInst] getMaster] getName]]} { incr registers }
+        }
+        if {$registers == 0 || [tree_root $inst] ne $root} continue
+        set best $inst
+        set best_distance $distance
+    }
+    return $best
+}
+set adopted {}
 set groups {}
 dict for {name item} $slow_leaves {
     lassign $item inst registers slowest
@@ -304,6 +339,22 @@ dict for {name item} $slow_leaves {
         lassign $halves far near
     } else {
         lassign $halves near far
+    }
+    # A nearby leaf of the same clock at the same depth of the tree takes the far half, if one
+    # lies within half the span of its middle; only its own net is then routed again.
+    set adopter [nearest_leaf $inst $far [expr {$::env(ROUTE_PATCH_LEAF_SPAN) * $units / 2}]]
+    if {$adopter ne ""} {
+        set adopter_net [[$adopter findITerm X] getNet]
+        foreach item $far {
+            set iterm [lindex $item 0]
+            $iterm disconnect
+            $iterm connect $adopter_net
+        }
+        dict set adopted [$adopter_net getName] $adopter_net
+        puts [format "route patch: clock leaf %s, registers %.1f um apart, %d of its %d registers go over to %s" \
+            $name [expr {double($width + $height) / $units}] [llength $far] [llength $registers] [$adopter getName]]
+        dict set groups $name [list $inst [lmap item $near {lindex $item 0}] $slowest]
+        continue
     }
     set twin_name clkbuf_leaf_twin_$number
     if {[$block findNet clknet_leaf_twin_$number] ne "NULL"} { error "route patch: net clknet_leaf_twin_$number exists" }
@@ -418,6 +469,7 @@ foreach inst [$block getInsts] {
         dict set nets [$net getName] $net
     }
 }
+dict for {name net} $adopted { dict set nets $name $net }
 dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
