@@ -8,8 +8,19 @@ patterns = {
     "sta": [r"\[WARNING STA-\d+\].*(not found|no .* match|matches nothing|no valid objects)", r"\[ERROR"],
     "synth": [r"^ERROR", r"Warning: .*(multiple drivers|driver conflict|is used but has no driver)"],
 }[kind]
-bad = [line.rstrip() for line in open(path, errors="replace")
-       if any(re.search(pattern, line) for pattern in patterns)]
+lines = open(path, errors="replace").read().splitlines()
+
+# The router's stop on a pin without an access point is caught by the flow, which unroutes the
+# pin's net and routes again; such a line counts only when no retry follows it.
+RETRY = "detailed route stopped on pin access, attempt"
+
+
+def recovered(number, line):
+    return "[ERROR DRT-1231]" in line and any(later.startswith(RETRY) for later in lines[number + 1:])
+
+
+bad = [line.rstrip() for number, line in enumerate(lines)
+       if any(re.search(pattern, line) for pattern in patterns) and not recovered(number, line)]
 for line in bad[:50]:
     print(f"{path}: {line}")
 if bad:
