@@ -112,8 +112,9 @@ dict for {name item} $drivers {
     }
 }
 dict for {name slew} $clock_nets { puts "route patch: clock net of $name at $slew ns is left to the clock rounds" }
-# Clock leaves that drive only flip-flops (and the tree's dummy loads), with a flip-flop clock
-# pin slower than CLOCK_PIN_SLEW. In run 14 the tree left the leaf buffer of seven wipe-off
+# Clock leaves that drive only flip-flops (and the tree's dummy loads and antenna diodes), with
+# a flip-flop clock pin slower than CLOCK_PIN_SLEW. In run 16 a leaf with two registers 445 um
+# away was passed over for its diodes and its inv_12 dummy load, and its pins saw 272 ps at tt. In run 14 the tree left the leaf buffer of seven wipe-off
 # registers at the top of the gap between S0 and P0, 400 um from them, and their clock pins saw
 # 0.242 ns at ss (0.152 ns at tt, where sign-off allows 0.150).
 set pin_limit [expr {$::env(CLOCK_PIN_SLEW) * 1e-9}]
@@ -126,7 +127,9 @@ foreach net [$block getNets] {
     set slowest 0
     foreach iterm [$net getITerms] {
         set master [[[$iterm getInst] getMaster] getName]
-        if {![$iterm isInputSignal] || [regexp {__clk(buf|inv)} $master]} continue
+        # antenna diodes and the tree's dummy loads (clkload<N>, an inverter or buffer) are not loads
+        if {![$iterm isInputSignal] || [regexp {__clk(buf|inv)|__diode_} $master]
+            || [regexp {^clkload\d+$} [[$iterm getInst] getName]]} continue
         if {![regexp {__s?df} $master]} {
             set registers {}
             break
@@ -325,8 +328,18 @@ dict for {name item} $slow_leaves {
         dict set groups $name [list $inst $registers $slowest]
         continue
     }
-    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $items]
-    set middle [expr {[llength $sorted] / 2}]
+    # the registers on either side of the widest gap along the wider side
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -real -index $axis $items]
+    set middle 1
+    set gap -1
+    for {set i 1} {$i < [llength $sorted]} {incr i} {
+        set step [expr {[lindex $sorted $i $axis] - [lindex $sorted $i-1 $axis]}]
+        if {$step > $gap} {
+            set gap $step
+            set middle $i
+        }
+    }
     set halves [list [lrange $sorted 0 $middle-1] [lrange $sorted $middle end]]
     lassign [db_pin_location [$inst findITerm X]] x0 y0
     set distances {}
