@@ -492,30 +492,13 @@ global_route -end_incremental -congestion_report_file $reports/route_patch_conge
 lassign [fill_and_route route_patch "route patch"] markers antennas
 
 # The incremental route keeps every other net's wires, and in run 16 it left shorts where the
-# rerouted clock net met them on met1. The signal nets named in the markers then lose their
-# wires too and are routed again with it, twice at most.
-proc marker_nets {report} {
-    set file [open $report]
-    set text [read $file]
-    close $file
-    set nets {}
-    foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
-        set net [[ord::get_db_block] findNet $name]
-        if {$net eq "NULL"} { error "route patch: no net $name in $report" }
-        if {![$net isSpecial]} { dict set nets $name $net }
-    }
-    return $nets
-}
-for {set attempt 1} {$markers && $attempt <= 2} {incr attempt} {
-    set offenders [marker_nets $reports/route_patch_drc.rpt]
+# rerouted clock nets met them (8, then 40 markers), which routing the nets named in the
+# markers again did not clear. Then every signal net is routed again, as in the route fix round.
+if {$markers} {
+    puts "route patch: $markers DRC markers after the incremental route; every signal net is routed again"
     remove_fillers
-    global_route -start_incremental
-    dict for {name net} $offenders {
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    puts "route patch: $markers DRC markers, [dict size $offenders] of their nets to route again ([dict keys $offenders])"
-    global_route -end_incremental -congestion_report_file $reports/route_patch_congestion.rpt
-    lassign [fill_and_route route_patch "route patch, attempt [expr {$attempt + 1}]"] markers antennas
+    puts "route patch: [unroute_signal_nets] signal nets unrouted"
+    lassign [fill_and_route route_patch "route patch, every signal net"] markers antennas
 }
 if {$markers || $antennas} { error "route patch: $markers DRC markers and $antennas antenna nets left" }
 check_supply_pins
