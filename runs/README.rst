@@ -278,3 +278,13 @@ has a short record beside this file.
      - 0 (KLayout deck)
      - 400,804
      - 15_release_signoff.rst
+   * - reset-flag layout, make signoff (run 16)
+     - 0f81988 to c31a9a7
+     - route patch, 5, 8, 0 and 40 DRC markers over the flow changes; at d8d086d GDS and a partial signoff run (clocks FAIL, 272 ps at tt)
+     - +0.199 (route fix)
+     - 0
+     - +0.015 (ff, route fix)
+     - 0
+     - 40 (route patch, c31a9a7)
+     - 393,445 (own check, d8d086d)
+     - 16_reset_flag_layout.rst

@@ -9,11 +9,39 @@ over AHB-Lite and reporting on a 64-bit valid/ready port.
 
 <img src="runs/final_eco.png" alt="routed layout, ECO level" width="600">
 
-The ECO level's routed design (run 15): eight SRAMs in two rows, the lane groups, the FFT
+The ECO level's routed design of release 1.1 (run 15): eight SRAMs in two rows, the lane groups, the FFT
 path and the energy logic in the channel between them, and the host logic under the north
 pins.
 
-## Release 1.1, the current release
+## The main line after release 1.1
+
+The RTL has changed once since release 1.1, at `0f81988`. A JOB_CTRL write whose address
+phase is in the first hclk cycle after `hresetn` waits one cycle more, until the hclk flag
+of `acq_rst_n` has sampled that reset, so a write refused with ERROR never leaves a job
+behind, and STATUS reads ACQ_RESET and SMP_RESET as 1 until their flags have settled
+(Cayambe-ACQ interface, sections Transfers and Resets). Before the change, such a write got
+ERROR while its job ran, and BUSY stayed 1. The locked bench's `reset_all` runs carry the
+case. They failed before the change and pass after it, with coverage and mutants (the same
+five survivors as release 1.1). The interface, the integration notes and the design review
+now give the reset minimum, the mirror's age and the latencies at every clock ratio that
+the interface allows. The hold-cell check (`make check-hold`) now counts the route patch's
+`hold_patch` delay cells as well as the `hold<N>` buffers of hold repair.
+
+The layout of this RTL is not signed off. Run 16 (runs/16_reset_flag_layout.rst) built it
+from a clean checkout. On the new placement several clock leaves of the energy unit drive
+registers hundreds of microns apart, and the route patch and the stage log check changed six
+times during the run. At `d8d086d` the frozen level reached GDS and views, and its signoff
+run failed `clocks`: 16 register clock pins over 150 ps at tt, up to 272 ps. The patch at
+`c31a9a7` finds those leaves and hands their far registers to nearby leaves, but it stops on
+40 DRC markers and 1 antenna net, even after routing every signal net again, so `make
+signoff` now stops at the route patch. The ECO level was not built on the new frozen
+database, and no `--release` run was made. What is open stands in `signoff/pending`.
+
+No ECO script or metal patch is tied to release 1.1's layout. The ECO level is built by
+`make eco` from whatever frozen database the run produces, so nothing for the old layout
+stays in the tree.
+
+## Release 1.1, the last signed-off release
 
 Release 1.1 is commit `301ec23`, which carries run 15's records (runs/15_release_signoff.rst); its
 RTL, flow, constraints and configurations are those of commit `1eaf48f`, at which run 15
@@ -49,7 +77,8 @@ levels passed there, the frozen level with `--release` PASS (30) and the ECO lev
 
 Release 1.1's figures are from run 15 at `1eaf48f` (signoff's own report of each level,
 the clock and SRAM read reports, `make kit-timing`'s path groups and the project's own
-checks), release 1.0's from run 13.
+checks), release 1.0's from run 13. The main line's layout is not signed off, and the
+figures that run 16 reached are in its record.
 
 | target | limit | 1.1 frozen (run 15) | 1.1 ECO (run 15) | 1.0 frozen / ECO (run 13) |
 |---|---|---|---|---|
@@ -77,13 +106,25 @@ Closed for release 1.1: the RTL and its specification, the locked bench at RTL (
 runs, coverage, mutants) and on both netlists (gatesim 24 of 24 on each level), the trial
 (run 14a), and both levels, SIGNOFF PASS and `--release` SIGNOFF PASS in run 15 with every
 own check passing. The `[frozen]` table (`signoff/cayambe_acq_eco_frozen.toml`) and
-`runs/signoff.csv` are the ones that run 15 wrote (equal to the committed ones). Nothing is
-pending: `signoff/pending` is empty. CI passes (510 s at `301ec23`).
+`runs/signoff.csv` are still the ones that run 15 wrote.
+
+Closed on the main line: the reset-flag change at RTL (bench, coverage and mutants, from
+`signoff run --only lock,design,bench` and `--only coverage,mutants` at `0f81988`) and the
+documents that describe it. Open on the main line: the layout of the reset-flag change (run 16, above), which leaves both levels
+unjudged at the current commit. `signoff/pending` lists the clock slew miss and the route
+patch stop. CI passes (CI_FIGURE).
 
 Not done or not judged: signoff's DRC run notes that it did not check density, and it reads
 the SRAMs as black boxes.
 
-Known weaknesses: the workload run reads `FIGURE satellite_cycles 8196` against release
+Known weaknesses of the main line: the layout is open (above). The bounds in clock cycles
+that the interface now gives (mirror age, BUSY after `hresetn`, wait states, the INVALID
+report, a capture's start and end) were derived from the RTL, with one cycle of
+synchroniser uncertainty per crossing; no bench run measures them. Release 1.1's hold-cell
+shares below leave out the five delay cells of run 15's frozen route patch, which the check
+has counted since `0f81988`.
+
+Known weaknesses of release 1.1: the workload run reads `FIGURE satellite_cycles 8196` against release
 1.0's 8,193. The sequencer still issues a satellite every 8,193 cycles, but the one FFT path
 starts a block's read on its 16-cycle frame, and the first of the run's four gaps carries a
 15-cycle step from a stopped path (8,208, then 8,192 three times); over 16 satellites the
