@@ -112,7 +112,7 @@ Closed on the main line: the reset-flag change at RTL (bench, coverage and mutan
 `signoff run --only lock,design,bench` and `--only coverage,mutants` at `0f81988`) and the
 documents that describe it. Open on the main line: the layout of the reset-flag change (run 16, above), which leaves both levels
 unjudged at the current commit. `signoff/pending` lists the clock slew miss and the route
-patch stop. CI passes (CI_FIGURE).
+patch stop. CI passes (842 s at `35380fa`).
 
 Not done or not judged: signoff's DRC run notes that it did not check density, and it reads
 the SRAMs as black boxes.
@@ -202,7 +202,7 @@ unconstrained endpoint, a constraint that matches nothing, an illegal macro or a
 unconnected supply, and holds the placed design to the floorplan and scan targets), and
 `signoff run --early` on the placed database, side by side at four threads each, then
 `signoff run --only lock,design` on the ECO configuration, after the revised kit that it
-names. CI at `301ec23` took 510 s in a fresh clone with an empty `HOME`. `.ci/run` stops
+names. CI at `35380fa` took 842 s in a fresh clone with an empty `HOME`. `.ci/run` stops
 first if a tool is missing or `PYTHON_EXE` does not name a Python with the klayout module.
 
 `make signoff` rebuilds both levels from a clean checkout and signs them off: it builds the
