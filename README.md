@@ -109,9 +109,10 @@ own check passing. The `[frozen]` table (`signoff/cayambe_acq_eco_frozen.toml`) 
 `runs/signoff.csv` are still the ones that run 15 wrote.
 
 Closed on the main line: the reset-flag change at RTL (bench, coverage and mutants, from
-`signoff run --only lock,design,bench` and `--only coverage,mutants` at `0f81988`) and the
-documents that describe it. Open on the main line: the layout of the reset-flag change (run 16, above), which leaves both levels
-unjudged at the current commit. `signoff/pending` lists the clock slew miss and the route
+`signoff run --only lock,design,bench` and `--only coverage,mutants` on the RTL of
+`0f81988`, and gatesim 24 of 24 in run 16's frozen signoff run at `d8d086d`) and the
+documents that describe it. Open on the main line: the layout of the reset-flag change
+(run 16, above), which leaves both levels unjudged at the current commit. `signoff/pending` lists the clock slew miss and the route
 patch stop. CI passes (842 s at `35380fa`).
 
 Not done or not judged: signoff's DRC run notes that it did not check density, and it reads
