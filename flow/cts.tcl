@@ -1,5 +1,6 @@
 # Clock trees, SRAM clock hookup, post-tree timing repair
 source flow/corners.tcl
+source flow/clock_leaves.tcl
 load_corners $build/place.odb
 global_connect
 
@@ -274,6 +275,18 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
     -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none
 puts "clock tree synthesis: [expr {[clock seconds] - $start}] s"
 
+# spread leaves
+# In run 16 the builder's sink clusters left two leaves of backend.u_energy.gated_clk with
+# registers 491 and 532 um apart, and the split of slow register clocks below made a group of
+# two registers 795 um apart. After routing their clock pins saw up to 272 ps at tt, and the
+# route patch that mended them on the routed database left DRC markers. They are mended here,
+# before routing (clock_leaves.tcl), once after the builder and once after the split, and the
+# balance below sees the result.
+estimate_parasitics -placement
+mend_spread_leaves $::env(CTS_LEAF_SPAN) "spread clock leaves after the builder"
+detailed_placement
+global_connect
+
 # clock balance
 # The builder balanced the gated subtrees against the register tree only coarsely, and the port
 # registers, most of them on the register tree, ended up to 0.35 ns from the mean arrival at ss.
@@ -434,6 +447,11 @@ foreach round {1 2} {
     puts "register clock nets split, round $round: [dict size $slow]"
     if {![dict size $slow]} break
     detailed_placement
+    estimate_parasitics -placement
+}
+if {[mend_spread_leaves $::env(CTS_LEAF_SPAN) "spread clock leaves after the split"]} {
+    detailed_placement
+    global_connect
     estimate_parasitics -placement
 }
 report_stage cts_tree

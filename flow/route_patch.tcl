@@ -9,6 +9,7 @@
 # the ECO level's route fix left one read-data net of backend.u_grid.macro[2] at 0.77 ns
 # against 0.75 (run 12). Here the judgement is made on the wires that go to sign-off.
 source flow/route_round.tcl
+source flow/clock_leaves.tcl
 set input $build/route_fix.odb
 set output $build/route_patch.odb
 open_round $input $build/route_fix route_fixed
@@ -130,7 +131,8 @@ foreach net [$block getNets] {
         # antenna diodes and the tree's dummy loads (clkload<N>, an inverter or buffer) are not loads
         if {![$iterm isInputSignal] || [regexp {__clk(buf|inv)|__diode_} $master]
             || [regexp {^clkload\d+$} [[$iterm getInst] getName]]} continue
-        if {![regexp {__s?df} $master]} {
+        # any flip-flop clock pin: up to run 16 the enable flops (sedfxtp) were not counted here
+        if {![is_register_clock $iterm]} {
             set registers {}
             break
         }
@@ -278,43 +280,7 @@ default_dont_use
 # them. In run 16 a leaf drove two registers 775 um apart, so that its middle was still 390 um
 # from each (0.386 ns at ss), and the twin's long input net met other wires on met1.
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
-set number 0
-foreach inst [$block getInsts] {
-    if {[regexp {^clkbuf_leaf_twin_(\d+)$} [$inst getName] -> n]} { set number [expr {max($number, $n + 1)}] }
-}
-proc tree_root {inst} {
-    set depth 0
-    while {[regexp {__clkbuf_} [[$inst getMaster] getName]]} {
-        set net [[$inst findITerm A] getNet]
-        if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} { return [list "" $depth] }
-        set inst [[$net getFirstOutput] getInst]
-        incr depth
-    }
-    return [list [$inst getName] $depth]
-}
-proc nearest_leaf {leaf items reach} {
-    set cx [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 1}]] / [llength $items]}]
-    set cy [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 2}]] / [llength $items]}]
-    set root [tree_root $leaf]
-    set best ""
-    set best_distance $reach
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {$inst eq $leaf || ![regexp {__clkbuf_} [[$inst getMaster] getName]]} continue
-        set output [$inst findITerm X]
-        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-        lassign [db_pin_location $output] x y
-        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-        if {$distance > $best_distance} continue
-        set registers 0
-        foreach iterm [[$output getNet] getITerms] {
-            if {[$iterm isInputSignal] && [regexp {__s?df} [[[$iterm getInst] getMaster] getName]]} { incr registers }
-        }
-        if {$registers == 0 || [tree_root $inst] ne $root} continue
-        set best $inst
-        set best_distance $distance
-    }
-    return $best
-}
+set number [next_twin_number]
 set adopted {}
 set groups {}
 dict for {name item} $slow_leaves {
@@ -328,41 +294,13 @@ dict for {name item} $slow_leaves {
         dict set groups $name [list $inst $registers $slowest]
         continue
     }
-    # the registers on either side of the widest gap along the wider side
-    set axis [expr {$width >= $height ? 1 : 2}]
-    set sorted [lsort -real -index $axis $items]
-    set middle 1
-    set gap -1
-    for {set i 1} {$i < [llength $sorted]} {incr i} {
-        set step [expr {[lindex $sorted $i $axis] - [lindex $sorted $i-1 $axis]}]
-        if {$step > $gap} {
-            set gap $step
-            set middle $i
-        }
-    }
-    set halves [list [lrange $sorted 0 $middle-1] [lrange $sorted $middle end]]
-    lassign [db_pin_location [$inst findITerm X]] x0 y0
-    set distances {}
-    foreach half $halves {
-        set cx [expr {[tcl::mathop::+ {*}[lmap item $half {lindex $item 1}]] / [llength $half]}]
-        set cy [expr {[tcl::mathop::+ {*}[lmap item $half {lindex $item 2}]] / [llength $half]}]
-        lappend distances [expr {abs($cx - $x0) + abs($cy - $y0)}]
-    }
-    if {[lindex $distances 0] > [lindex $distances 1]} {
-        lassign $halves far near
-    } else {
-        lassign $halves near far
-    }
+    lassign [split_far $inst $items] near far
     # A nearby leaf of the same clock at the same depth of the tree takes the far half, if one
     # lies within half the span of its middle; only its own net is then routed again.
     set adopter [nearest_leaf $inst $far [expr {$::env(ROUTE_PATCH_LEAF_SPAN) * $units / 2}]]
     if {$adopter ne ""} {
         set adopter_net [[$adopter findITerm X] getNet]
-        foreach item $far {
-            set iterm [lindex $item 0]
-            $iterm disconnect
-            $iterm connect $adopter_net
-        }
+        hand_over $far $adopter_net
         dict set adopted [$adopter_net getName] $adopter_net
         puts [format "route patch: clock leaf %s, registers %.1f um apart, %d of its %d registers go over to %s" \
             $name [expr {double($width + $height) / $units}] [llength $far] [llength $registers] [$adopter getName]]
@@ -370,21 +308,8 @@ dict for {name item} $slow_leaves {
         continue
     }
     set twin_name clkbuf_leaf_twin_$number
-    if {[$block findNet clknet_leaf_twin_$number] ne "NULL"} { error "route patch: net clknet_leaf_twin_$number exists" }
-    set twin [odb::dbInst_create $block [$inst getMaster] $twin_name]
-    if {$twin eq "NULL"} { error "route patch: no twin $twin_name beside $name" }
-    $twin setOrient [$inst getOrient]
-    $twin setLocation {*}[$inst getLocation]
-    $twin setPlacementStatus PLACED
-    [$twin findITerm A] connect [[$inst findITerm A] getNet]
-    set twin_net [odb::dbNet_create $block clknet_leaf_twin_$number]
-    $twin_net setSigType CLOCK
-    [$twin findITerm X] connect $twin_net
-    foreach item $far {
-        set iterm [lindex $item 0]
-        $iterm disconnect
-        $iterm connect $twin_net
-    }
+    hand_over $far [leaf_twin $inst $twin_name]
+    set twin [$block findInst $twin_name]
     puts [format "route patch: clock leaf %s, registers %.1f um apart, twinned by %s for %d of its %d registers" \
         $name [expr {double($width + $height) / $units}] $twin_name [llength $far] [llength $registers]]
     dict set groups $name [list $inst [lmap item $near {lindex $item 0}] $slowest]
