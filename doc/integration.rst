@@ -81,9 +81,9 @@ The eight SRAMs keep a 2.72 um halo, and each SRAM edge with pins keeps two more
 free for pin escapes. These keep-outs are inside the block and need nothing from the
 chip.
 
-Static IR drop, fed over all the met5 straps at the workload's power (102.4 mW in the ECO
+Static IR drop, fed over all the met5 straps at the workload's power (102.9 mW in the ECO
 level, 82.9 mW of it in the SRAMs, whose power is an estimate), is 0.049% on each rail in
-both levels' sign-off (run 15: 0.874 mV on VPWR, 0.885 mV on VGND, both beside a snapshot
+both levels' sign-off (run 17: 0.874 mV on VPWR, 0.885 mV on VGND, both beside a snapshot
 SRAM). The chip's own drop to the straps comes on top.
 
 Timing
@@ -124,7 +124,7 @@ holds every crossing inside itself. Each input is assumed to be driven by
 ``sky130_fd_sc_hd__buf_2`` and each output to drive 20 fF.
 
 Clock insertion delay from each clock port to the registers (ns, min / max / mean), on the
-ECO level's extracted parasitics under the revised kit (run 15, ``make clock-report``), for
+ECO level's extracted parasitics under the revised kit (run 17, ``make clock-report``), for
 a top that balances its own tree to the block:
 
 .. list-table::
@@ -137,22 +137,22 @@ a top that balances its own tree to the block:
      - ff
    * - acq_clk
      - 4,642
-     - 4.091 / 5.142 / 4.483
-     - 2.323 / 2.890 / 2.521
-     - 1.543 / 1.901 / 1.670
+     - 4.292 / 5.104 / 4.603
+     - 2.416 / 2.857 / 2.585
+     - 1.615 / 1.884 / 1.718
    * - hclk
-     - 700
-     - 1.772 / 1.920 / 1.872
-     - 1.010 / 1.095 / 1.067
-     - 0.680 / 0.734 / 0.717
+     - 704
+     - 1.716 / 1.899 / 1.828
+     - 0.980 / 1.087 / 1.046
+     - 0.661 / 0.729 / 0.703
    * - smp_clk
      - 215
-     - 1.519 / 1.570 / 1.549
-     - 0.862 / 0.891 / 0.879
-     - 0.585 / 0.606 / 0.597
+     - 1.543 / 1.596 / 1.577
+     - 0.875 / 0.908 / 0.896
+     - 0.592 / 0.614 / 0.606
 
 In shift mode the one test clock reaches the same registers with the same insertion. The
-frozen level's insertion is up to 0.15 ns shorter (run 15, in its record).
+frozen level's insertion is up to 0.13 ns shorter (run 17, in its record).
 
 The SRAMs have only a typical view in the kit. The flow reads it at both corners and the
 SDC derates its cells by 10% (late 1.10, early 0.90), so every path through an SRAM, in
@@ -174,7 +174,7 @@ Test
 In scan shift the tester drives one 25 MHz clock into ``acq_clk``, ``hclk`` and
 ``smp_clk`` with ``test_mode`` and ``scan_en`` high and the resets high. The eight
 chains run from ``scan_in[k]`` to ``scan_out[k]``: chains 0 to 5 hold the acq_clk
-flops (773 or 774 each), chain 6 the hclk flops (700) and chain 7 the smp_clk flops
+flops (773 or 774 each), chain 6 the hclk flops (704) and chain 7 the smp_clk flops
 (215). In capture, ``scan_en`` is low and ``test_mode`` stays high, which bypasses the
 reset synchronisers. Capture pulses one clock port at a time, because the crossings
 between the three trees are not timed for a pulse on all three. In functional mode
@@ -184,22 +184,23 @@ both are tied low by the chip.
 What the ECO changed
 --------------------
 
-The ECO level is the frozen database repaired in place under the revised kit (run 15):
+The ECO level is the frozen database repaired in place under the revised kit (run 17):
 no port, pin, pin order, outline or macro moved, the logic is the frozen netlist's up to
 sizes and buffers, and signoff's frozen check holds every other cell in its frozen place.
-Against the frozen level's 44,071 standard cells (fill, decap and taps left out of both
+Against the frozen level's 44,201 standard cells (fill, decap and taps left out of both
 counts), ``make eco-changes`` counts:
 
-- 146 cells added: 96 antenna diodes, 32 signal buffers (``buf_2`` to ``buf_16``) from the
-  repair rounds' slew, load and setup repair, 14 clock buffers (``clkbuf_4`` to
-  ``clkbuf_16``, one of them halfway along a slow clock net) and 4 hold delay cells
-  (``dlygate4sd3_1``);
-- no cell removed;
-- 155 cells resized, most one drive up (small gates and buffers), and 65 of them moved to
-  the nearest free sites;
-- in all 366 changes, 0.83% of the frozen cells, against the 5% that the ECO may change.
+- 135 cells added: 102 antenna diodes, 26 signal buffers (``buf_4`` to ``buf_8``) from the
+  repair rounds' slew, load and setup repair, and 7 clock buffers (5 ``clkbuf_4`` and 2
+  ``clkbuf_16``); the route repair's balance step put 4 balance buffers into port-register
+  groups;
+- 2 cells removed: port-register balance buffers that the balance step took out of their
+  groups;
+- 181 cells resized, most one drive up (small gates, buffers, and 57 registers), and 76
+  cells moved to the nearest free sites;
+- in all 394 changes, 0.89% of the frozen cells, against the 5% that the ECO may change.
 
-No instance of a banned cell is left (0 of 41,510 standard cells, ``make check-banned`` in
-run 15). The views of the
+No instance of a banned cell is left (0 of 41,518 standard cells, ``make check-banned`` in
+run 17). The views of the
 ECO level differ from the frozen level's in the cells above, their routing, and the revised
 extraction behind the Liberty models and SPEF.

@@ -288,3 +288,23 @@ has a short record beside this file.
      - 40 (route patch, c31a9a7)
      - 393,445 (own check, d8d086d)
      - 16_reset_flag_layout.rst
+   * - release 1.2, frozen level, make signoff (run 17)
+     - 2c9c958
+     - GDS, whole signoff run; --release PASS (30)
+     - +0.358
+     - 0
+     - +0.051 (ff)
+     - 0
+     - 0 (KLayout deck)
+     - 400,624
+     - 17_leaf_mend_signoff.rst
+   * - release 1.2, ECO level (run 17)
+     - 2c9c958
+     - GDS, whole signoff run; --release PASS (31)
+     - +0.173
+     - 0
+     - +0.050 (ff)
+     - 0
+     - 0 (KLayout deck)
+     - 401,653
+     - 17_leaf_mend_signoff.rst

@@ -9,63 +9,65 @@ over AHB-Lite and reporting on a 64-bit valid/ready port.
 
 <img src="runs/final_eco.png" alt="routed layout, ECO level" width="600">
 
-The ECO level's routed design of release 1.1 (run 15): eight SRAMs in two rows, the lane groups, the FFT
+The ECO level's routed design of release 1.2 (run 17): eight SRAMs in two rows, the lane groups, the FFT
 path and the energy logic in the channel between them, and the host logic under the north
 pins.
 
-## The main line after release 1.1
+## Release 1.2, the last signed-off release
 
-The RTL has changed once since release 1.1, at `0f81988`. A JOB_CTRL write whose address
-phase is in the first hclk cycle after `hresetn` waits one cycle more, until the hclk flag
-of `acq_rst_n` has sampled that reset, so a write refused with ERROR never leaves a job
-behind, and STATUS reads ACQ_RESET and SMP_RESET as 1 until their flags have settled
-(Cayambe-ACQ interface, sections Transfers and Resets). Before the change, such a write got
-ERROR while its job ran, and BUSY stayed 1. The locked bench's `reset_all` runs carry the
-case. They failed before the change and pass after it, with coverage and mutants (the same
-five survivors as release 1.1). The interface, the integration notes and the design review
-now give the reset minimum, the mirror's age and the latencies at every clock ratio that
-the interface allows. The hold-cell check (`make check-hold`) now counts the route patch's
-`hold_patch` delay cells as well as the `hold<N>` buffers of hold repair.
+Release 1.2 is the commit that carries run 17's records (runs/17_leaf_mend_signoff.rst).
+Its RTL is that of `0f81988`, its flow that of `2c9c958`, and its `signoff/pending` (empty)
+and `[frozen]` table those of `9b8b8c0`; the commits after `9b8b8c0` change only `runs/`
+and this README.
 
-The layout of this RTL is not signed off. Run 16 (runs/16_reset_flag_layout.rst) built it
-from a clean checkout. On the new placement several clock leaves of the energy unit drive
-registers hundreds of microns apart, and the route patch and the stage log check changed six
-times during the run. At `d8d086d` the frozen level reached GDS and views, and its signoff
-run failed `clocks`: 16 register clock pins over 150 ps at tt, up to 272 ps. The patch at
-`c31a9a7` finds those leaves and hands their far registers to nearby leaves, but it stops on
-40 DRC markers and 1 antenna net, even after routing every signal net again, so `make
-signoff` now stops at the route patch. The ECO level was not built on the new frozen
-database, and no `--release` run was made. What is open stands in `signoff/pending`.
+What changed since release 1.1:
 
-No ECO script or metal patch is tied to release 1.1's layout. The ECO level is built by
-`make eco` from whatever frozen database the run produces, so nothing for the old layout
-stays in the tree.
+- RTL (`0f81988`): a JOB_CTRL write whose address phase is in the first hclk cycle after
+  `hresetn` waits until the hclk flag of `acq_rst_n` has sampled that reset, so a write
+  refused with ERROR never leaves a job behind, and STATUS reads ACQ_RESET and SMP_RESET as
+  1 until their flags have settled (Cayambe-ACQ interface, sections Transfers and Resets).
+  Before the change such a write got ERROR while its job ran, and BUSY stayed 1. The locked
+  bench's `reset_all` runs carry the case; they failed before the change and pass after it.
+- Documents: the interface, the integration notes and the design review give the reset
+  minimum, the mirror's age and the latencies at every clock ratio that the interface
+  allows.
+- Own check: the hold-cell check (`make check-hold`) counts the route patch's `hold_patch`
+  delay cells as well as the `hold<N>` buffers of hold repair.
+- Flow (`2c9c958`): the clock tree stage mends clock leaves whose registers span more than
+  250 um, and leaves that lie far from their registers, before routing
+  (`flow/clock_leaves.tcl`). Run 16 had laid the new RTL out with the old stage, and several
+  leaves of the energy unit drove registers hundreds of microns apart (272 ps of clock slew
+  at tt, against 150); mending them in the route patch left DRC markers
+  (runs/16_reset_flag_layout.rst).
 
-## Release 1.1, the last signed-off release
+Run 17 is one `make signoff SIGNOFF_RECORD=--record` in a fresh clone at `2c9c958` (its
+build folder seeded with run 16's files up to placement, whose stamps matched), then
+`signoff run --release` on both configurations:
 
-Release 1.1 is commit `301ec23`, which carries run 15's records (runs/15_release_signoff.rst); its
-RTL, flow, constraints and configurations are those of commit `1eaf48f`, at which run 15
-ran. At LANES = 16 the block keeps one FFT path and one squaring pipeline where release 1.0
-had two of each (LANES/16 of each, two at 32 lanes), the grid banks select each macro by its
-lane group, and each lane group keeps its own saturating adder (Cayambe-ACQ specification,
-sections FFT and energy units and Block schedule at 16 lanes). Its RTL was frozen at
-`9fe66c9`. Function, ports, clocks, modes, macros, pin order and outline are release 1.0's.
-
-Run 15 is one `make signoff SIGNOFF_RECORD=--record` in a fresh clone at `1eaf48f`, with
-the locked files beside it and an empty build folder, which took 3 h 14 min and ended with exit
-status 0:
-
-- the **frozen level**: **SIGNOFF PASS** (29 checks passed, `lock` judged) and every own
-  check passing; then `signoff run --release`: **SIGNOFF PASS** (30);
+- the **frozen level**: the `--record` run failed only on the pending row of the clock slew
+  miss, which nothing failed under any more; with the row gone, `--release`: **SIGNOFF
+  PASS** (30), and every own check passing;
 - the **ECO level** under the revised kit: **SIGNOFF PASS** (30 checks passed, `lock` and
-  `frozen` judged) and every own check passing with no banned cell allowed; then `signoff
-  run --release`: **SIGNOFF PASS** (31).
+  `frozen` judged) and every own check passing with no banned cell allowed; then `--release`:
+  **SIGNOFF PASS** (31).
 
-Its frozen and ECO databases are byte for byte those of run 14e, the last of the release's
-development runs (runs/14_one_fft_path.rst). The chip takes the ECO level's views;
-`doc/integration.rst` describes release 1.1's.
+The chip takes the ECO level's views, which the integration notes (`doc/integration.rst`) describe. The make target's exit status was 2, from the frozen
+level's `--record` run above; the run record says so.
 
-## Release 1.0, the previous release
+No ECO script or metal patch was tied to release 1.1's layout, so none stays in the tree.
+The route patch's leaf mending after routing (run 16) stays in the route patch; it did
+nothing in run 17.
+
+## Release 1.1, the previous release
+
+Release 1.1 is commit `301ec23`, which carries run 15's records (runs/15_release_signoff.rst);
+its RTL, flow, constraints and configurations are those of `1eaf48f`. At LANES = 16 it
+keeps one FFT path and one squaring pipeline where release 1.0 had two of each (Cayambe-ACQ
+specification, sections FFT and energy units and Block schedule at 16 lanes). Both levels
+passed there, SIGNOFF PASS and `--release` SIGNOFF PASS, from one `make signoff
+SIGNOFF_RECORD=--record` in a fresh clone (3 h 14 min).
+
+## Release 1.0
 
 Release 1.0 is commit `e83e046`, which carries run 13's records; its RTL, flow,
 constraints and configurations are those of commit `307a033`, at which run 13 ran. Both
@@ -75,87 +77,77 @@ levels passed there, the frozen level with `--release` PASS (30) and the ECO lev
 
 ## Targets
 
-Release 1.1's figures are from run 15 at `1eaf48f` (signoff's own report of each level,
+Release 1.2's figures are from run 17 at `2c9c958` (signoff's own report of each level,
 the clock and SRAM read reports, `make kit-timing`'s path groups and the project's own
-checks), release 1.0's from run 13. The main line's layout is not signed off, and the
-figures that run 16 reached are in its record.
+checks), release 1.1's from run 15 at `1eaf48f`.
 
-| target | limit | 1.1 frozen (run 15) | 1.1 ECO (run 15) | 1.0 frozen / ECO (run 13) |
+| target | limit | 1.2 frozen (run 17) | 1.2 ECO (run 17) | 1.1 frozen / ECO (run 15) |
 |---|---|---|---|---|
-| setup, every corner, both modes, 5% OCV | WNS >= 0 | +0.759 ns at ss; +15.751 ns in shift | +0.076 ns at ss; +15.827 ns in shift | +0.328 / +0.154 ns at ss |
-| hold, every corner, both modes | >= 0 | +0.160 ss, +0.056 tt, +0.018 ff ns | +0.320 ss, +0.126 tt, +0.060 ff ns | +0.071 / +0.042 ns at ff |
-| grid read-modify-write path, ss | | +1.985 ns | +1.762 ns | +0.328 / +0.268 ns |
-| acq_clk port registers | within 0.5 ns of the mean | 0.439 ns at ss | 0.358 ns at ss | 0.348 / 0.328 ns |
-| register clock slew, tt | <= 150 ps | 129.0 ps | 133.0 ps | |
-| slew and load | 0.75 ns, Liberty and SDC loads | no miss | no miss | no miss |
-| SRAM read outputs | <= 27.56 fF | no miss; worst half-cycle read +3.229 ns | no miss; +3.304 ns | no miss; +3.280 / +3.267 ns |
+| setup, every corner, both modes, 5% OCV | WNS >= 0 | +0.358 ns at ss; +16.340 ns in shift | +0.173 ns at ss; +16.317 ns in shift | +0.759 / +0.076 ns at ss |
+| hold, every corner, both modes | >= 0 | +0.309 ss, +0.115 tt, +0.051 ff ns | +0.279 ss, +0.106 tt, +0.050 ff ns | +0.018 / +0.060 ns at ff |
+| grid read-modify-write path, ss | | +2.460 ns | +2.288 ns | +1.985 / +1.762 ns |
+| acq_clk port registers | within 0.5 ns of the mean | 0.352 ns at ss | 0.311 ns at ss | 0.439 / 0.358 ns |
+| register clock slew, tt | <= 150 ps | 113.7 ps | 119.3 ps | 129.0 / 133.0 ps |
+| slew and load | 0.75 ns, Liberty and SDC loads | no miss; worst 0.469 ns at ss | no miss; worst 0.499 ns | no miss |
+| SRAM read outputs | <= 27.56 fF | no miss; worst half-cycle read +3.818 ns | no miss; +3.795 ns | no miss; +3.229 / +3.304 ns |
 | DRC, LVS, antennas | clean | clean (KLayout deck, Netgen, router) | clean | clean |
 | static IR drop | <= 3% per rail | 0.049% | 0.049% | 0.049% |
-| banned cells | frozen: < 2%; ECO: none | 0 of 41,460 | 0 of 41,510 | 0 of 53,308 / 0 of 53,335 |
-| hold buffers | < 8% of standard-cell area | 2.64% (1,029) | 2.64% (1,033) | 2.09% / 2.11% |
-| changed cells | ECO: <= 5% of the frozen cells | | 366, 0.83% (`make eco-changes`); signoff's goal 0.611% | 409, 0.73% |
-| sustained throughput | <= 4,200 cycles a satellite at 32 lanes | 8,196 at 16 lanes = 4,098 | same RTL | 8,193 = 4,096.5 |
+| banned cells | frozen: < 2%; ECO: none | 0 of 41,487 | 0 of 41,518 | 0 of 41,460 / 0 of 41,510 |
+| hold buffers | < 8% of standard-cell area | 2.87% (1,111, none from the route patch) | 2.86% (1,111) | 2.64% / 2.64% |
+| changed cells | ECO: <= 5% of the frozen cells | | 394, 0.89% (`make eco-changes`); signoff's goal 0.659% | 366, 0.83% |
+| sustained throughput | <= 4,200 cycles a satellite at 32 lanes | 8,196 at 16 lanes = 4,098 | same RTL | 8,196 = 4,098 |
 | outline | 3:2, long edge north, fixed at the 1.0 freeze | die 2,934.80 x 1,961.12 um | unchanged | same die |
-| starting utilisation | reported, die held (Cayambe-ACQ specification, section Floorplan) | 44.75% | 44.75% | 45.97% |
-| power (estimate, SRAMs from their typical view) | | 101.9 mW, 19.0 mW without the SRAMs | 102.4 mW, 19.5 mW without the SRAMs | 101.9 / 102.1 mW, 19.0 / 19.2 mW without the SRAMs |
-| cell count | about 38,000 placed | 36,074 synthesised, 44,071 placed | 44,217 placed | 47,725 synthesised, 55,944 / 56,034 placed |
+| starting utilisation | reported, die held (Cayambe-ACQ specification, section Floorplan) | 44.75% | 44.75% | 44.75% |
+| power (estimate, SRAMs from their typical view) | | 102.5 mW, 19.6 mW without the SRAMs | 102.9 mW, 20.0 mW without the SRAMs | 101.9 / 102.4 mW |
+| cell count | about 38,000 placed | 35,985 synthesised, 44,201 placed | 44,334 placed | 36,074 synthesised, 44,071 / 44,217 placed |
 
 ## Status
 
-Closed for release 1.1: the RTL and its specification, the locked bench at RTL (all twelve
-runs, coverage, mutants) and on both netlists (gatesim 24 of 24 on each level), the trial
-(run 14a), and both levels, SIGNOFF PASS and `--release` SIGNOFF PASS in run 15 with every
-own check passing. The `[frozen]` table (`signoff/cayambe_acq_eco_frozen.toml`) and
-`runs/signoff.csv` are still the ones that run 15 wrote.
+Closed for release 1.2: the RTL and its specification, the locked bench at RTL (all 17
+runs, the `reset_all` case of the reset-flag change among them, coverage, mutants) and on
+both netlists (gatesim 24 of 24 on each level), and both levels, SIGNOFF PASS and
+`--release` SIGNOFF PASS in run 17 with every own check passing. The `[frozen]` table
+(`signoff/cayambe_acq_eco_frozen.toml`) and `runs/signoff.csv` are the ones that run 17
+wrote. `signoff/pending` is empty. CI passed at `35380fa` (842 s); the CI run on the
+release's records is named below under Test command.
 
-Closed on the main line: the reset-flag change at RTL (bench, coverage and mutants, from
-`signoff run --only lock,design,bench` and `--only coverage,mutants` on the RTL of
-`0f81988`, and gatesim 24 of 24 in run 16's frozen signoff run at `d8d086d`) and the
-documents that describe it. Open on the main line: the layout of the reset-flag change
-(run 16, above), which leaves both levels unjudged at the current commit. `signoff/pending` lists the clock slew miss and the route
-patch stop. CI passes (842 s at `35380fa`).
+Open: nothing in `signoff/pending`. Not done or not judged: signoff's DRC run notes that it
+did not check density, and it reads the SRAMs as black boxes.
 
-Not done or not judged: signoff's DRC run notes that it did not check density, and it reads
-the SRAMs as black boxes.
+Known weaknesses of release 1.2:
 
-Known weaknesses of the main line: the layout is open (above). The bounds in clock cycles
-that the interface now gives (mirror age, BUSY after `hresetn`, wait states, the INVALID
-report, a capture's start and end) were derived from the RTL, with one cycle of
-synchroniser uncertainty per crossing; no bench run measures them. Release 1.1's hold-cell
-shares below leave out the five delay cells of run 15's frozen route patch, which the check
-has counted since `0f81988`.
-
-Known weaknesses of release 1.1: the workload run reads `FIGURE satellite_cycles 8196` against release
-1.0's 8,193. The sequencer still issues a satellite every 8,193 cycles, but the one FFT path
-starts a block's read on its 16-cycle frame, and the first of the run's four gaps carries a
-15-cycle step from a stopped path (8,208, then 8,192 three times); over 16 satellites the
-mean is 8,193. Power did not fall: 101.9 mW against 101.9 mW, since the SRAMs take 82.9 mW
-and the second path and pipeline of release 1.0 were clock-gated for the half of each block
-in which they were idle, so the one path now does the same switching. Hold at ff is
-+0.018 ns on the frozen level. The ECO level's setup at ss (+0.076 ns) is thinner than
-release 1.0's (+0.154 ns); the route patch sizes cells up only below +0.05 ns. Five mutants
-survive: `read_valid` never reset in the FFT unit (equivalent under the interface's reset
-rule), a new one that adds G1 port-1 reads whose data no output uses (power only), and
-three outside the changed logic, as in release 1.0; release 1.0's survivor on the FFT's
-`pending` branch is now caught. The SRAMs have only a typical view, derated by 10%, so every
-SRAM path, in sign-off and in the Liberty views, is an estimate. The route repair and route
-fix rounds route every signal net again, since an incremental detailed route after a wide
-repair left shorts against the kept wires (runs/08); only the route patch, which touches a
-handful of nets, routes incrementally. The router laid some clock nets on met1 and met2
-although clock nets are given met3 and met4. Probes on run 14's databases
-(runs/14_one_fft_path.rst, runs/probes) place the cause in the global router: it gives the
-clock layers only to clock nets that drive no register or macro clock pin, and for some of
-those a second `global_route` in one session, or the antenna repair's reroute, leaves them
-on met1 and met2 all the same. The flow is not changed for it; the route patch mends the
-clock nets that break a slew limit (a clock buffer halfway along a net over 0.75 ns, a leaf
-moved beside its flip-flops). The ECO counts placed cells as signoff does, with antenna
-diodes in `placed_cells` but not in `cells_added`, so its changed-share goal keeps the ECO's
-new diodes in the denominator; `make eco-changes` counts them as added.
-
-The route patch changed twice during release 1.1's runs: a net over the slew limit whose
-driver is at its largest size gets a buffer halfway along it (run 14d), and paths under
-+0.05 ns at ss get their cells sized up (run 14e). Both changes are in
-runs/14_one_fft_path.rst with the stage logs' lines.
+- The bounds in clock cycles that the interface gives (mirror age, BUSY after `hresetn`,
+  wait states, the INVALID report, a capture's start and end) were derived from the RTL,
+  with one cycle of synchroniser uncertainty per crossing; no bench run measures them.
+- The frozen level's setup at ss, +0.358 ns, is thinner than release 1.1's (+0.759), from a
+  new placement of the changed RTL; the ECO level's +0.173 ns is above release 1.1's
+  (+0.076). The output group of
+  `make kit-timing` is +0.402 ns frozen and +0.240 ns ECO (release 1.1: +1.532 / +1.362).
+- Hold at ff is +0.051 ns frozen and +0.050 ns ECO.
+- The route patch's leaf mending after routing, which run 16 added, left 40 DRC markers
+  there, and their cause was not found; in run 17 it had nothing to do, since the clock tree
+  stage now mends such leaves. One register hangs off a register-tree buffer 483 um from it,
+  which the stage leaves, because that buffer drives other clock buffers too.
+- `make kit-timing BUILD=build/cayambe_acq_eco` walks the frozen level's stage chain in the
+  ECO folder; run it as `make -o build/cayambe_acq_eco/final.odb kit-timing
+  BUILD=build/cayambe_acq_eco` (run 17's record says what the first attempt did).
+- `make signoff` fails when any part fails, the frozen level's `--record` run included; in
+  run 17 that run failed only on a pending row that nothing failed under any more.
+- Carried from release 1.1: the workload run reads `FIGURE satellite_cycles 8196` against
+  release 1.0's 8,193 (the one FFT path starts a block's read on its 16-cycle frame; over 16
+  satellites the mean is 8,193). Power did not fall from release 1.0 (the SRAMs take
+  82.9 mW). Five mutants survive: `read_valid` never reset in the FFT unit (equivalent
+  under the interface's reset rule), one that adds G1 port-1 reads whose data no output uses
+  (power only), and three outside the changed logic. The SRAMs have only a typical view,
+  derated by 10%, so every SRAM path, in sign-off and in the Liberty views, is an estimate.
+  The route repair and route fix rounds route every signal net again, since an incremental
+  detailed route after a wide repair left shorts against the kept wires (runs/08). The
+  router laid some clock nets on met1 and met2 although clock nets are given met3 and met4;
+  probes on run 14's databases (runs/14_one_fft_path.rst, runs/probes) place the cause in the
+  global router, and the flow is not changed for it. The ECO counts placed cells as signoff
+  does, with antenna diodes in `placed_cells` but not in `cells_added`; `make eco-changes`
+  counts them as added. Release 1.1's hold-cell shares leave out the five delay cells of run
+  15's frozen route patch, which the check has counted since `0f81988`.
 
 ## Hand-off views
 
@@ -169,7 +161,7 @@ with every value resolved and the reasons of the exceptions kept, and the north-
 order. The flow then reads each SDC in two bare `sta` sessions on the views alone, one at
 ss and one at ff, each with its corner's Liberty and SPEF, the LEF in OpenROAD beside the
 kit's technology LEF and the GDS in KLayout (`views_read.txt`). The read-back at ff came in
-at `6ee6e30`; it was run on run 13's views and on both levels' views of runs 14d, 14e and 15. The integration notes (`doc/integration.rst`) describe the views.
+at `6ee6e30`; it was run on run 13's views and on both levels' views of runs 14d, 14e, 15 and 17. The integration notes (`doc/integration.rst`) describe the views.
 
 ## Required tools
 
