@@ -15,7 +15,8 @@ pins.
 
 ## Release 1.2, the last signed-off release
 
-Release 1.2 is the commit that carries run 17's records (runs/17_leaf_mend_signoff.rst).
+Release 1.2 is commit `705cace`, which carries run 17's records
+(runs/17_leaf_mend_signoff.rst); the commits after it change only this README.
 Its RTL is that of `0f81988`, its flow that of `2c9c958`, and its `signoff/pending` (empty)
 and `[frozen]` table those of `9b8b8c0`; the commits after `9b8b8c0` change only `runs/`
 and this README.
