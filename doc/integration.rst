@@ -119,9 +119,10 @@ the block are:
      -
 
 The clocks are acq_clk at 78.6432 MHz (12.715 ns), hclk at 52 MHz (19.230 ns) and
-smp_clk at 16.368 MHz (61.094 ns). They are asynchronous to each other, and the block
-holds every crossing inside itself. Each input is assumed to be driven by
-``sky130_fd_sc_hd__buf_2`` and each output to drive 20 fF.
+smp_clk at 16.368 MHz (61.094 ns). They are asynchronous to each other, within the
+rates of the Cayambe-ACQ interface, section Capture, and the block holds every crossing
+inside itself. Each input is assumed to be driven by ``sky130_fd_sc_hd__buf_2`` and each
+output to drive 20 fF.
 
 Clock insertion delay from each clock port to the registers (ns, min / max / mean), on the
 ECO level's extracted parasitics under the revised kit (run 17, ``make clock-report``), for

@@ -232,16 +232,16 @@ and ``hready`` high is accepted in its address phase. It gets the ERROR response
   the acq domain enters reset before it acknowledges the job,
 * a search job has a window start above 2045 or a PRN outside 1 to 32.
 
-A failed write changes nothing. Reads of every register, JOB_CTRL included, and
-writes of JOB_FREQ take no wait states. A job write holds ``hreadyout`` low until the
-acq domain has the job in its FIFO and then completes with OKAY. That takes at most
-6 hclk plus 5 acq_clk cycles of wait states (10 at the nominal rates). A job write
-that the check refuses (FIFO full, acq domain in reset, invalid search) gets its
+A failed write changes nothing. Reads of every register, JOB_CTRL included, and writes
+of every register but JOB_CTRL take no wait states. A job write holds ``hreadyout`` low
+until the acq domain has the job in its FIFO and then completes with OKAY. That takes
+at most 6 hclk plus 5 acq_clk cycles of wait states (10 at the nominal rates). A job
+write that the check refuses (FIFO full, acq domain in reset, invalid search) gets its
 ERROR response after one wait state. One that is waiting when the acq domain enters
-reset gets it within the same bound as an OKAY. A job write whose address phase is
-in the first hclk cycle after ``hresetn`` rises takes one wait state more, because
-its check waits until the hclk side has sampled ``acq_rst_n``. IDLE and BUSY
-transfers get a zero-wait OKAY.
+reset gets it within the same bound as an OKAY. A job write whose address phase is in
+the first hclk cycle after ``hresetn`` rises takes one wait state more, because its
+check waits until the hclk side has sampled ``acq_rst_n``. IDLE and BUSY transfers get
+a zero-wait OKAY.
 
 Jobs
 ----
@@ -391,7 +391,8 @@ The integrator adds eight raw samples (I and Q apart, values -24 to +24), and
 requantises the sum *s* to a two-bit sample with sign ``s < 0`` and magnitude
 ``|s| >= SCALE``. Eight requantised samples form a word. A capture takes 65,472
 smp_clk cycles (4 ms at the nominal rate). acq_clk must be at least as fast as
-smp_clk / 8.
+smp_clk / 8, and hclk at least as fast as 5/8 of acq_clk (49.152 MHz at the nominal
+acq_clk).
 
 Resets
 ------

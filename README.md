@@ -16,7 +16,10 @@ pins.
 ## Release 1.2, the last signed-off release
 
 Release 1.2 is commit `705cace`, which carries run 17's records
-(runs/17_leaf_mend_signoff.rst); the commits after it change only this README.
+(runs/17_leaf_mend_signoff.rst); the commits after it change only this README, the
+interface and the integration notes (the lowest hclk rate, and the zero-wait ERROR of
+writes to read-only registers, in the Cayambe-ACQ interface, sections Capture and
+Transfers).
 Its RTL is that of `0f81988`, its flow that of `2c9c958`, and its `signoff/pending` (empty)
 and `[frozen]` table those of `9b8b8c0`; the commits after `9b8b8c0` change only `runs/`
 and this README.
@@ -110,8 +113,8 @@ both netlists (gatesim 24 of 24 on each level), and both levels, SIGNOFF PASS an
 `--release` SIGNOFF PASS in run 17 with every own check passing. The `[frozen]` table
 (`signoff/cayambe_acq_eco_frozen.toml`) and `runs/signoff.csv` are the ones that run 17
 wrote. `signoff/pending` is empty. CI passed at `6119156` (894 s), which carries run 17's
-`runs/signoff.csv`; the commits after it change only `runs/`, the integration notes and
-this README.
+`runs/signoff.csv`; the commits after it change only `runs/`, the interface, the
+integration notes and this README.
 
 Open: nothing in `signoff/pending`. Not done or not judged: signoff's DRC run notes that it
 did not check density, and it reads the SRAMs as black boxes.
@@ -119,8 +122,10 @@ did not check density, and it reads the SRAMs as black boxes.
 Known weaknesses of release 1.2:
 
 - The bounds in clock cycles that the interface gives (mirror age, BUSY after `hresetn`,
-  wait states, the INVALID report, a capture's start and end) were derived from the RTL,
-  with one cycle of synchroniser uncertainty per crossing; no bench run measures them.
+  wait states, the INVALID report, a capture's start and end) and its lowest hclk rate
+  were derived from the RTL, with one cycle of synchroniser uncertainty per crossing; no
+  bench run measures them, and the bench runs acq_clk and hclk only at their nominal
+  rates.
 - The frozen level's setup at ss, +0.358 ns, is thinner than release 1.1's (+0.759), from a
   new placement of the changed RTL; the ECO level's +0.173 ns is above release 1.1's
   (+0.076). The output group of
