@@ -112,9 +112,9 @@ runs, the `reset_all` case of the reset-flag change among them, coverage, mutant
 both netlists (gatesim 24 of 24 on each level), and both levels, SIGNOFF PASS and
 `--release` SIGNOFF PASS in run 17 with every own check passing. The `[frozen]` table
 (`signoff/cayambe_acq_eco_frozen.toml`) and `runs/signoff.csv` are the ones that run 17
-wrote. `signoff/pending` is empty. CI passed at `6119156` (894 s), which carries run 17's
-`runs/signoff.csv`; the commits after it change only `runs/`, the interface, the
-integration notes and this README.
+wrote. `signoff/pending` is empty. CI passed at `8e24b88` (928 s), which carries run 17's
+`runs/signoff.csv` and the interface's rate limit; the commits after it change only this
+README.
 
 Open: nothing in `signoff/pending`. Not done or not judged: signoff's DRC run notes that it
 did not check density, and it reads the SRAMs as black boxes.
@@ -202,7 +202,7 @@ unconstrained endpoint, a constraint that matches nothing, an illegal macro or a
 unconnected supply, and holds the placed design to the floorplan and scan targets), and
 `signoff run --early` on the placed database, side by side at four threads each, then
 `signoff run --only lock,design` on the ECO configuration, after the revised kit that it
-names. CI at `6119156` took 894 s in a fresh clone with an empty `HOME` and no lock beside it. `.ci/run` stops
+names. CI at `8e24b88` took 928 s in a fresh clone with an empty `HOME` and no lock beside it. `.ci/run` stops
 first if a tool is missing or `PYTHON_EXE` does not name a Python with the klayout module.
 
 `make signoff` rebuilds both levels from a clean checkout and signs them off: it builds the
