@@ -108,7 +108,7 @@ SIGNOFF_CORES = 8
 # The four parts run side by side, four threads each; then the revised kit, which the ECO configuration
 # names, and that configuration's lock and design checks.
 ci:
-	$(MAKE) --no-print-directory -j 4 -O model word-order function early SIGNOFF_CORES=4 THREADS=4
+	$(MAKE) --no-print-directory -j 4 -O model word-order gds-antenna-selftest function early SIGNOFF_CORES=4 THREADS=4
 	$(MAKE) --no-print-directory kit-revised
 	signoff run signoff/$(DESIGN)_eco.toml --only lock,design --out build/signoff/eco_lock
 

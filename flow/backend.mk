@@ -60,6 +60,11 @@ ROUTE_PATCH_HOLD_MARGIN = 0.1
 ROUTE_PATCH_SETUP_MARGIN = 0.05
 ROUTE_PATCH_LEAF_SPAN = 200
 
+# route antenna
+ROUTE_ANTENNA_BUFFERS = $(addprefix sky130_fd_sc_hd__,buf_4 buf_6 buf_8 buf_12 buf_16)
+ROUTE_ANTENNA_REACH = 50
+ROUTE_ANTENNA_ROUNDS = 3
+
 # finish
 SDC_SHIFT = flow/constraints/$(DESIGN)_shift.sdc
 
@@ -70,11 +75,12 @@ ROUTE_SETTINGS = $(CTS_SETTINGS) ROUTE_LAYER_ADJUSTMENT SLEW_MARGIN CAP_MARGIN D
 ROUTE_REPAIR_SETTINGS = $(ROUTE_SETTINGS) ROUTE_REPAIR_INPUT PORT_SKEW_TARGET ROUTE_REPAIR_HOLD_MARGIN ROUTE_REPAIR_SETUP_MARGIN
 ROUTE_FIX_SETTINGS = $(ROUTE_REPAIR_SETTINGS) CLOCK_NET_SLEW SRAM_INPUT_BUFFER SRAM_INPUT_SLEW
 ROUTE_PATCH_SETTINGS = $(ROUTE_FIX_SETTINGS) ROUTE_PATCH_SLEW_MARGIN ROUTE_PATCH_BUFFER ROUTE_PATCH_CLOCK_BUFFER ROUTE_PATCH_HOLD_CELL ROUTE_PATCH_HOLD_MARGIN ROUTE_PATCH_SETUP_MARGIN ROUTE_PATCH_LEAF_SPAN
-FINISH_SETTINGS = $(ROUTE_PATCH_SETTINGS)
+ROUTE_ANTENNA_SETTINGS = $(ROUTE_PATCH_SETTINGS) ROUTE_ANTENNA_BUFFERS ROUTE_ANTENNA_REACH ROUTE_ANTENNA_ROUNDS
+FINISH_SETTINGS = $(ROUTE_ANTENNA_SETTINGS)
 BACKEND_FILES = flow/corners.tcl flow/clock_leaves.tcl $(LAYER_RC) flow/load.tcl $(SDC_FUNC) $(LIB_FAST)
 OPENROAD_BACKEND = openroad -no_init -no_splash -threads $(BACKEND_THREADS) -exit
 
-.PHONY: cts route route_repair route_fix route_patch finish gds
+.PHONY: cts route route_repair route_fix route_patch route_antenna finish gds
 
 # clock trees and repair
 cts: $(BUILD)/cts.odb
@@ -120,10 +126,19 @@ $(BUILD)/route_patch.odb: $(BUILD)/route_patch.stamp
 	$(call run,$(OPENROAD_BACKEND),flow/route_patch.tcl)
 	$(LOG_CHECK) sta $(LOGS)/route_patch.log
 
+# antenna cells without their view's gate area, and a buffer beside the far gates of each net
+# that still breaks an antenna rule, with an incremental route of the changed nets
+route_antenna: $(BUILD)/route_antenna.odb
+$(BUILD)/route_antenna.stamp: FORCE | $(BUILD)/route_patch.odb
+	$(call stamp,flow/route_antenna.tcl flow/route_round.tcl $(BACKEND_FILES) $(SC_LEF) $(SRAM_LEF) $(BUILD)/route_patch.odb,$(ROUTE_ANTENNA_SETTINGS))
+$(BUILD)/route_antenna.odb: $(BUILD)/route_antenna.stamp
+	$(call run,$(OPENROAD_BACKEND),flow/route_antenna.tcl)
+	$(LOG_CHECK) sta $(LOGS)/route_antenna.log
+
 # final database, netlist and extracted timing in both modes
 finish: $(BUILD)/final.odb
-$(BUILD)/finish.stamp: FORCE | $(BUILD)/route_patch.odb
-	$(call stamp,flow/finish.tcl flow/shift_timing.tcl $(BACKEND_FILES) $(SDC_SHIFT) $(RC_RULES_SLOW) $(RC_RULES_FAST) $(BUILD)/route_patch.odb,$(FINISH_SETTINGS))
+$(BUILD)/finish.stamp: FORCE | $(BUILD)/route_antenna.odb
+	$(call stamp,flow/finish.tcl flow/shift_timing.tcl $(BACKEND_FILES) $(SDC_SHIFT) $(RC_RULES_SLOW) $(RC_RULES_FAST) $(BUILD)/route_antenna.odb,$(FINISH_SETTINGS))
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(BUILD)/finish.stamp
 	$(call run,$(OPENROAD_BACKEND),flow/finish.tcl)
 	$(LOG_CHECK) sta $(LOGS)/finish.log

@@ -1,6 +1,6 @@
 # Final database and netlist, extracted timing at both corners
 source flow/corners.tcl
-load_corners $build/route_patch.odb
+load_corners $build/route_antenna.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set reports $build/reports

@@ -425,6 +425,8 @@ if {$markers} {
     puts "route patch: [unroute_signal_nets] signal nets unrouted"
     lassign [fill_and_route route_patch "route patch, every signal net"] markers antennas
 }
-if {$markers || $antennas} { error "route patch: $markers DRC markers and $antennas antenna nets left" }
+# Antenna nets are the next stage's (flow/route_antenna.tcl), which judges them on the gate areas
+# that the layouts have.
+if {$markers} { error "route patch: $markers DRC markers left, and $antennas antenna nets" }
 check_supply_pins
 write_db $output

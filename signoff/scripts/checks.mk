@@ -3,6 +3,7 @@ OWN_CHECKS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 
 DB                ?= build/cayambe_acq/final.odb
 NETLIST           ?= build/cayambe_acq/final.v
+GDS               ?= build/cayambe_acq/final.gds
 SYNTH_AREA_REPORT ?= build/cayambe_acq/synth_stat.txt
 SCAN_CHAINS       ?= build/cayambe_acq/scan_chains.txt
 HOLD_BUFFER_LIST  ?=
@@ -16,8 +17,8 @@ BANNED_LIMIT_PCT  ?= 2.0
 
 ODB_PYTHON = openroad -python -exit -no_splash -threads 4
 
-OWN_CHECKS = check-banned check-hold check-outline check-xcheck check-scan
-.PHONY: $(OWN_CHECKS)
+OWN_CHECKS = check-banned check-hold check-outline check-xcheck check-scan check-gds-antenna
+.PHONY: $(OWN_CHECKS) gds-antenna-selftest
 
 check-banned:
 	$(ODB_PYTHON) $(OWN_CHECKS_DIR)/check_banned_cells.py $(DB) --limit-pct $(BANNED_LIMIT_PCT)
@@ -36,3 +37,12 @@ check-xcheck:
 check-scan:
 	python3 $(OWN_CHECKS_DIR)/check_scan_shift.py $(NETLIST) $(SCAN_CHAINS) --simulator $(SCAN_SIMULATOR) \
 	    --sram-model $(SRAM_MODEL) --work $(CHECKS_WORK)/scan_shift
+
+# antenna ratios on the GDS, with the cells' and SRAMs' own layouts; the self-test draws a bad,
+# a good and a late-joined layout and needs the check to judge each as it should
+check-gds-antenna:
+	@mkdir -p $(CHECKS_WORK)
+	$(PYTHON_EXE) $(OWN_CHECKS_DIR)/check_gds_antenna.py $(GDS) $(TECH_LEF) --report $(CHECKS_WORK)/gds_antenna.rpt
+
+gds-antenna-selftest:
+	$(PYTHON_EXE) tests/test_gds_antenna.py $(TECH_LEF) build/tests/gds_antenna
