@@ -308,3 +308,13 @@ has a short record beside this file.
      - 0 (KLayout deck)
      - 401,653
      - 17_leaf_mend_signoff.rst
+   * - antenna repair, make signoff, frozen level (run 18)
+     - 7b293ed
+     - GDS, views, whole signoff run, own checks; SIGNOFF PASS (29); ECO level stopped in its route repair
+     - +0.347
+     - 0
+     - +0.050 (ff)
+     - 0
+     - 0 (KLayout deck)
+     - 400,951
+     - 18_antenna_gates.rst

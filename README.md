@@ -13,13 +13,47 @@ The ECO level's routed design of release 1.2 (run 17): eight SRAMs in two rows, 
 path and the energy logic in the channel between them, and the host logic under the north
 pins.
 
+## Antenna repair after release 1.2 (run 18)
+
+Measured on the GDS with the cells' and SRAMs' own layouts, release 1.2's layout of each
+level breaks the kit's antenna rules on 15 nets (ratios of side area to gate area up to
+12,706 on met4, against 5,938), which the flow's `check_antennas` and signoff's `antenna`
+check passed. The kit's view of `sky130_fd_sc_hd__diode_2` gives the diode's pin a gate
+area (0.4347 um2) that its layout lacks, so each diode of the flow's antenna repair lowered
+its net's ratio as well as raising its limit.
+
+From `7b293ed` the flow's route antenna stage (`flow/route_antenna.tcl`, between the route
+patch and finish) drops that gate area from the database's copy of every antenna cell and
+puts a buffer beside the far gates of each net that then breaks a rule, with an incremental
+route of the changed nets. Signoff's `antenna` check reads the final database's views, so it
+now counts only real gates. The own check `make check-gds-antenna` measures the ratios on
+the GDS, and `make gds-antenna-selftest` (part of `make ci`) shows it failing two drawn bad
+layouts and passing a good one (runs/18_antenna_gates.rst).
+
+Run 18 is one `make signoff SIGNOFF_RECORD=--record` in this checkout at `7b293ed`, on a new
+machine, from synthesis:
+
+- the **frozen level**: the stages up to the route patch gave run 17's figures again (setup
+  +0.358 ns at ss, hold +0.051 ns at ff); the route antenna stage found 35 nets over the
+  limit, put 36 buffers in over two rounds and left none; signoff: **SIGNOFF PASS** (29 passed; `record` wrote 16 figures to `runs/signoff.csv`; no `--release` run was made); the GDS
+  check: 0 nets over the limit on 6 layers, where the same check on the route patch's
+  database (release 1.2's frozen layout) gives 19 nets (FAIL); every own check passing;
+- the **ECO level**: its build on the new frozen database started at 17:00 and was stopped in
+  its route repair round, before any later stage; it is not signed off, and its figures
+  below are release 1.2's.
+
+There is no new release: the ECO level at `7b293ed` is not signed off, and release 1.2's
+ECO layout keeps its 15 nets over the limit.
+
 ## Release 1.2, the last signed-off release
 
 Release 1.2 is commit `705cace`, which carries run 17's records
-(runs/17_leaf_mend_signoff.rst); the commits after it change only this README, the
-interface and the integration notes (the lowest hclk rate, and the zero-wait ERROR of
-writes to read-only registers, in the Cayambe-ACQ interface, sections Capture and
-Transfers).
+(runs/17_leaf_mend_signoff.rst). Its GDS of each level breaks the kit's antenna rules on
+15 nets, which its sign-off passed (section Antenna repair after release 1.2). The
+commits after it up to `bb9fb69` change only this README, the interface and the
+integration notes (the lowest hclk rate, and the zero-wait ERROR of writes to read-only
+registers, in the Cayambe-ACQ interface, sections Capture and Transfers); `7b293ed` changes
+the flow.
 Its RTL is that of `0f81988`, its flow that of `2c9c958`, and its `signoff/pending` (empty)
 and `[frozen]` table those of `9b8b8c0`; the commits after `9b8b8c0` change only `runs/`
 and this README.
@@ -81,29 +115,30 @@ levels passed there, the frozen level with `--release` PASS (30) and the ECO lev
 
 ## Targets
 
-Release 1.2's figures are from run 17 at `2c9c958` (signoff's own report of each level,
-the clock and SRAM read reports, `make kit-timing`'s path groups and the project's own
-checks), release 1.1's from run 15 at `1eaf48f`.
+Run 18's frozen figures are from its run at `7b293ed` (signoff's own report, the clock and
+SRAM read reports and the project's own checks; `make kit-timing` was not run), release
+1.2's from run 17 at `2c9c958`. Release 1.1's are in runs/15_release_signoff.rst.
 
-| target | limit | 1.2 frozen (run 17) | 1.2 ECO (run 17) | 1.1 frozen / ECO (run 15) |
+| target | limit | run 18 frozen (`7b293ed`) | 1.2 frozen (run 17) | 1.2 ECO (run 17) |
 |---|---|---|---|---|
-| setup, every corner, both modes, 5% OCV | WNS >= 0 | +0.358 ns at ss; +16.340 ns in shift | +0.173 ns at ss; +16.317 ns in shift | +0.759 / +0.076 ns at ss |
-| hold, every corner, both modes | >= 0 | +0.309 ss, +0.115 tt, +0.051 ff ns | +0.279 ss, +0.106 tt, +0.050 ff ns | +0.018 / +0.060 ns at ff |
-| grid read-modify-write path, ss | | +2.460 ns | +2.288 ns | +1.985 / +1.762 ns |
-| acq_clk port registers | within 0.5 ns of the mean | 0.352 ns at ss | 0.311 ns at ss | 0.439 / 0.358 ns |
-| register clock slew, tt | <= 150 ps | 113.7 ps | 119.3 ps | 129.0 / 133.0 ps |
-| slew and load | 0.75 ns, Liberty and SDC loads | no miss; worst 0.469 ns at ss | no miss; worst 0.499 ns | no miss |
-| SRAM read outputs | <= 27.56 fF | no miss; worst half-cycle read +3.818 ns | no miss; +3.795 ns | no miss; +3.229 / +3.304 ns |
-| DRC, LVS, antennas | clean | clean (KLayout deck, Netgen, router) | clean | clean |
+| setup, every corner, both modes, 5% OCV | WNS >= 0 | +0.347 ns at ss; +16.340 ns in shift | +0.358 ns at ss; +16.340 ns in shift | +0.173 ns at ss; +16.317 ns in shift |
+| hold, every corner, both modes | >= 0 | +0.305 ss, +0.113 tt, +0.050 ff ns | +0.309 ss, +0.115 tt, +0.051 ff ns | +0.279 ss, +0.106 tt, +0.050 ff ns |
+| grid read-modify-write path, ss | | not run | +2.460 ns | +2.288 ns |
+| acq_clk port registers | within 0.5 ns of the mean | 0.354 ns at ss | 0.352 ns at ss | 0.311 ns at ss |
+| register clock slew, tt | <= 150 ps | 113.6 ps | 113.7 ps | 119.3 ps |
+| slew and load | 0.75 ns, Liberty and SDC loads | no miss; worst 0.469 ns at ss | no miss; worst 0.469 ns at ss | no miss; worst 0.499 ns |
+| SRAM read outputs | <= 27.56 fF | no miss; worst half-cycle read +3.818 ns | no miss; worst half-cycle read +3.818 ns | no miss; +3.795 ns |
+| DRC, LVS | clean | clean (KLayout deck, Netgen) | clean | clean |
+| antennas | clean | clean: signoff (real gates), router, GDS check 0 nets | signoff and router clean; 15 nets over on the GDS (run 18's GDS check: 19) | signoff and router clean; 15 nets over on the GDS |
 | static IR drop | <= 3% per rail | 0.049% | 0.049% | 0.049% |
-| banned cells | frozen: < 2%; ECO: none | 0 of 41,487 | 0 of 41,518 | 0 of 41,460 / 0 of 41,510 |
-| hold buffers | < 8% of standard-cell area | 2.87% (1,111, none from the route patch) | 2.86% (1,111) | 2.64% / 2.64% |
-| changed cells | ECO: <= 5% of the frozen cells | | 394, 0.89% (`make eco-changes`); signoff's goal 0.659% | 366, 0.83% |
-| sustained throughput | <= 4,200 cycles a satellite at 32 lanes | 8,196 at 16 lanes = 4,098 | same RTL | 8,196 = 4,098 |
-| outline | 3:2, long edge north, fixed at the 1.0 freeze | die 2,934.80 x 1,961.12 um | unchanged | same die |
+| banned cells | frozen: < 2%; ECO: none | 0 of 41,523 | 0 of 41,487 | 0 of 41,518 |
+| hold buffers | < 8% of standard-cell area | 2.86% (1,111) | 2.87% (1,111, none from the route patch) | 2.86% (1,111) |
+| changed cells | ECO: <= 5% of the frozen cells | | | 394, 0.89% (`make eco-changes`); signoff's goal 0.659% |
+| sustained throughput | <= 4,200 cycles a satellite at 32 lanes | 8,196 at 16 lanes = 4,098 | 8,196 at 16 lanes = 4,098 | same RTL |
+| outline | 3:2, long edge north, fixed at the 1.0 freeze | die 2,934.80 x 1,961.12 um | die 2,934.80 x 1,961.12 um | unchanged |
 | starting utilisation | reported, die held (Cayambe-ACQ specification, section Floorplan) | 44.75% | 44.75% | 44.75% |
-| power (estimate, SRAMs from their typical view) | | 102.5 mW, 19.6 mW without the SRAMs | 102.9 mW, 20.0 mW without the SRAMs | 101.9 / 102.4 mW |
-| cell count | about 38,000 placed | 35,985 synthesised, 44,201 placed | 44,334 placed | 36,074 synthesised, 44,071 / 44,217 placed |
+| power (estimate, SRAMs from their typical view) | | 102.5 mW, 19.6 mW without the SRAMs | 102.5 mW, 19.6 mW without the SRAMs | 102.9 mW, 20.0 mW without the SRAMs |
+| cell count | about 38,000 placed | 35,985 synthesised, 44,237 placed (36 antenna buffers) | 35,985 synthesised, 44,201 placed | 44,334 placed |
 
 ## Status
 
@@ -111,16 +146,41 @@ Closed for release 1.2: the RTL and its specification, the locked bench at RTL (
 runs, the `reset_all` case of the reset-flag change among them, coverage, mutants) and on
 both netlists (gatesim 24 of 24 on each level), and both levels, SIGNOFF PASS and
 `--release` SIGNOFF PASS in run 17 with every own check passing. The `[frozen]` table
-(`signoff/cayambe_acq_eco_frozen.toml`) and `runs/signoff.csv` are the ones that run 17
-wrote. `signoff/pending` is empty. CI passed at `8e24b88` (928 s), which carries run 17's
-`runs/signoff.csv` and the interface's rate limit; the commits after it change only this
-README.
+(`signoff/cayambe_acq_eco_frozen.toml`) is the one that run 17 wrote. `signoff/pending` is
+empty.
 
-Open: nothing in `signoff/pending`. Not done or not judged: signoff's DRC run notes that it
-did not check density, and it reads the SRAMs as black boxes.
+Closed at `7b293ed` (run 18): the frozen level, SIGNOFF PASS (no `--release` run), every own check passing, the GDS
+check at 0 nets. `runs/signoff.csv` is the
+one that run 18's frozen `--record` run wrote (its ECO rows are run 17's). CI passed at
+`7b293ed` (1,133 s, fresh clone, empty HOME, no lock beside it); the commits after it change only this README and `runs/`.
 
-Known weaknesses of release 1.2:
+Open:
 
+- The ECO level at `7b293ed`: not built to the end nor signed off (run 18 stopped it in the
+  route repair round). Its `[frozen]` table and the integration notes' ECO figures are run
+  17's, and the chip's views of release 1.2 carry the 15 antenna faults.
+- Release 1.2's GDS of each level breaks the kit's antenna rules on 15 nets, measured on
+  the GDS with the cells' and SRAMs' own layouts (run 18's own GDS check on the frozen
+  layout of release 1.2: 19 nets, the worst at a ratio of 11,815 against 5,938 on met4);
+  its sign-off passed them. No release carries the route antenna stage yet.
+- Not done or not judged: signoff's DRC run notes that it did not check density, and it
+  reads the SRAMs as black boxes.
+
+Known weaknesses of release 1.2 and of run 18:
+
+- The stages before the route antenna stage read the kit's diode view, so their diode
+  repair still counts a gate for each diode, and the route antenna stage mends what they
+  leave (35 nets in run 18's frozen level).
+- 17 of run 18's 36 antenna buffers stand on SRAM inputs, which the flow's copy of the SRAM
+  view gives 0.06 um2 of gate each; the SRAM's layout has about 0.6 um2, and the GDS check
+  finds those nets within the limit without the buffers. One of them is a `buf_4` on a
+  clock net, between the SRAM clock buffer and `clk0` of `search.snapshot.bank1.macro`: the
+  stage picks from signal buffers for every net, where a clock cell is the usual choice on
+  a clock net.
+- The GDS check judges the metal layers' side-area rules only, not the cuts' area rules
+  (signoff's `antenna` check on the database judges those); above the PWL's last point
+  (22.5 um2 of diffusion) it lets the limit run on along the last segment, which the rule
+  does not say; it takes about 11 minutes a level.
 - The bounds in clock cycles that the interface gives (mirror age, BUSY after `hresetn`,
   wait states, the INVALID report, a capture's start and end) and its lowest hclk rate
   were derived from the RTL, with one cycle of synchroniser uncertainty per crossing; no
@@ -185,7 +245,7 @@ sky130A kit with `sky130_fd_sc_hd` and `sky130_sram_macros` under `$PDK_ROOT`.
 | `rtl/` | SystemVerilog, one module a file |
 | `tb/` | top-level bench and the SRAM simulation model |
 | `model/` | bit-exact reference model and the case generator |
-| `tests/` | model self-test, the partial-sum word-order test and the bench's generated cases |
+| `tests/` | model self-test, the partial-sum word-order test, the GDS antenna check's self-test and the bench's generated cases |
 | `flow/` | synthesis, floorplan, power grid, placement, scan, clock-tree, routing, kit update, ECO and view scripts, constraints |
 | `signoff/` | sign-off configurations of both levels, locked limits, the ECO's generated `[frozen]` table, own checks |
 | `runs/` | run table and records |
@@ -196,20 +256,22 @@ sky130A kit with `sky130_fd_sc_hd` and `sky130_sram_macros` under `$PDK_ROOT`.
 
 `make ci` runs the model's self-test and case check, the partial-sum word-order test
 (`make word-order`: the bench's workload run on the RTL, and again with the FFT's block
-read held back 40 cycles, where the per-word assertion must fire), `signoff run --only
+read held back 40 cycles, where the per-word assertion must fire), the GDS antenna check's
+self-test (`make gds-antenna-selftest`: three drawn layouts, judged FAIL, PASS and FAIL),
+`signoff run --only
 lock,design,bench,coverage,mutants`, the flow through placement (which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply, and holds the placed design to the floorplan and scan targets), and
 `signoff run --early` on the placed database, side by side at four threads each, then
 `signoff run --only lock,design` on the ECO configuration, after the revised kit that it
-names. CI at `8e24b88` took 928 s in a fresh clone with an empty `HOME` and no lock beside it. `.ci/run` stops
+names. CI at `7b293ed` took 1,133 s in a fresh clone with an empty `HOME` and no lock beside it. `.ci/run` stops
 first if a tool is missing or `PYTHON_EXE` does not name a Python with the klayout module.
 
 `make signoff` rebuilds both levels from a clean checkout and signs them off: it builds the
 frozen level to GDS and its views, runs the frozen level's `signoff run` beside the ECO
 level's build, then the frozen level's clock and SRAM read reports (`make clock-report
 sram-report`) and own checks (`make check-banned check-hold check-outline check-xcheck
-check-scan`), then `make eco-signoff`; a failure of any part fails the target.
+check-scan check-gds-antenna`), then `make eco-signoff`; a failure of any part fails the target.
 `make signoff-frozen` does the frozen level alone. `make eco-signoff` builds the ECO level
 on the frozen database (`make eco`), checks that the committed `[frozen]` table is the one
 that the ECO database gives (`make eco-changes`), and runs the same sign-off, reports and
