@@ -49,6 +49,11 @@ SDC back in a bare OpenSTA session on the Liberty, netlist and SPEF views, reads
 beside the kit's technology LEF in OpenROAD, and opens the GDS in KLayout; the last lines
 of each reading are in ``views_read.txt``. No other tool has read the views.
 
+The GDS of release 1.2's views of both levels breaks the kit's antenna rules on 15 nets
+each, measured with the cells' and SRAMs' own layouts (the worst at a ratio of 12,706
+against 5,938 on met4); the views of a layout made with the route antenna stage (run 18's
+frozen level) have none. The abstract LEF gives the block's pins no antenna areas.
+
 Pins and edges
 --------------
 

@@ -152,7 +152,8 @@ empty.
 Closed at `7b293ed` (run 18): the frozen level, SIGNOFF PASS (no `--release` run), every own check passing, the GDS
 check at 0 nets. `runs/signoff.csv` is the
 one that run 18's frozen `--record` run wrote (its ECO rows are run 17's). CI passed at
-`7b293ed` (1,133 s, fresh clone, empty HOME, no lock beside it); the commits after it change only this README and `runs/`.
+`7b293ed` (1,133 s, fresh clone, empty HOME, no lock beside it); the commits after it change only this README, `runs/` and the integration notes (the antenna
+faults of release 1.2's views, section Views and levels).
 
 Open:
 
