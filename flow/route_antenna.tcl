@@ -148,13 +148,17 @@ proc is_banned {name} {
     return 0
 }
 
-# The buffer for a wire: the smallest of ROUTE_ANTENNA_BUFFERS whose input gate brings the
-# wire's side area (the worst ratio times the gates that it was judged on) within the limit
-# less ANTENNA_RATIO_MARGIN percent; the largest where none does.
-proc antenna_buffer {side_area limit} {
+# The buffer for a wire: the smallest of the list whose input gate brings the wire's side area
+# (the worst ratio times the gates that it was judged on) within the limit less
+# ANTENNA_RATIO_MARGIN percent; the largest where none does. A clock net takes a clock buffer
+# of ROUTE_ANTENNA_CLOCK_BUFFERS, whose rise and fall are balanced as the clock tree's are;
+# any other net a buffer of ROUTE_ANTENNA_BUFFERS.
+proc antenna_buffer {side_area limit sig_type} {
     set target [expr {$limit * (1.0 - $::env(ANTENNA_RATIO_MARGIN) / 100.0)}]
+    set list ROUTE_ANTENNA_BUFFERS
+    if {$sig_type eq "CLOCK"} { set list ROUTE_ANTENNA_CLOCK_BUFFERS }
     set choice ""
-    foreach cell $::env(ROUTE_ANTENNA_BUFFERS) {
+    foreach cell $::env($list) {
         if {[is_banned $cell]} continue
         set choice $cell
         set key $cell/A
@@ -163,7 +167,7 @@ proc antenna_buffer {side_area limit} {
         }
         if {$side_area / $gate <= $target} break
     }
-    if {$choice eq ""} { error "route antenna: every buffer of ROUTE_ANTENNA_BUFFERS is banned" }
+    if {$choice eq ""} { error "route antenna: every buffer of $list is banned" }
     return $choice
 }
 
@@ -198,7 +202,8 @@ proc buffer_violations {violations round} {
         }
         if {![llength $loads]} { error "route antenna: net $name has no gate load near $pin" }
         set side_area [expr {$value * $gates}]
-        set cell [antenna_buffer $side_area $limit]
+        set sig_type [$net getSigType]
+        set cell [antenna_buffer $side_area $limit $sig_type]
         set x [expr {$sx / [llength $loads]}]
         set y [expr {$sy / [llength $loads]}]
         insert_buffer -buffer_cell $cell -load_pins [lmap iterm $loads {sta_pin $iterm}] \
@@ -206,6 +211,9 @@ proc buffer_violations {violations round} {
         set buffer [[[lindex $loads 0] getNet] getFirstOutput]
         if {$buffer eq "NULL" || [[[$buffer getInst] getMaster] getName] ne $cell} {
             error "route antenna: no buffer ahead of $pin"
+        }
+        if {[[[lindex $loads 0] getNet] getSigType] ne $sig_type} {
+            error "route antenna: the net after the buffer ahead of $pin is not $sig_type as $name is"
         }
         incr added
         puts [format "route antenna round %d: net %s, %s %s %.0f against %.0f, %d gate loads (%.4f um2): %s %s" \
