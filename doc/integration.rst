@@ -49,10 +49,10 @@ SDC back in a bare OpenSTA session on the Liberty, netlist and SPEF views, reads
 beside the kit's technology LEF in OpenROAD, and opens the GDS in KLayout; the last lines
 of each reading are in ``views_read.txt``. No other tool has read the views.
 
-The GDS of release 1.2's views of both levels breaks the kit's antenna rules on 15 nets
-each, measured with the cells' and SRAMs' own layouts (the worst at a ratio of 12,706
-against 5,938 on met4); the views of a layout made with the route antenna stage (run 18's
-frozen level) have none. The abstract LEF gives the block's pins no antenna areas.
+The GDS of each level breaks none of the kit's antenna rules, measured with the cells' and
+SRAMs' own layouts (``make check-gds-antenna``, run 19). Release 1.2's views break them on
+15 nets each (the worst at a ratio of 12,706 against 5,938 on met4) and should not be used.
+The abstract LEF gives the block's pins no antenna areas.
 
 Pins and edges
 --------------
@@ -88,7 +88,7 @@ chip.
 
 Static IR drop, fed over all the met5 straps at the workload's power (102.9 mW in the ECO
 level, 82.9 mW of it in the SRAMs, whose power is an estimate), is 0.049% on each rail in
-both levels' sign-off (run 17: 0.874 mV on VPWR, 0.885 mV on VGND, both beside a snapshot
+both levels' sign-off (run 19: 0.874 mV on VPWR, 0.885 mV on VGND, both beside a snapshot
 SRAM). The chip's own drop to the straps comes on top.
 
 Timing
@@ -130,7 +130,7 @@ inside itself. Each input is assumed to be driven by ``sky130_fd_sc_hd__buf_2`` 
 output to drive 20 fF.
 
 Clock insertion delay from each clock port to the registers (ns, min / max / mean), on the
-ECO level's extracted parasitics under the revised kit (run 17, ``make clock-report``), for
+ECO level's extracted parasitics under the revised kit (run 19, ``make clock-report``), for
 a top that balances its own tree to the block:
 
 .. list-table::
@@ -143,22 +143,22 @@ a top that balances its own tree to the block:
      - ff
    * - acq_clk
      - 4,642
-     - 4.292 / 5.104 / 4.603
-     - 2.416 / 2.857 / 2.585
-     - 1.615 / 1.884 / 1.718
+     - 4.296 / 5.079 / 4.608
+     - 2.416 / 2.840 / 2.588
+     - 1.615 / 1.874 / 1.720
    * - hclk
      - 704
-     - 1.716 / 1.899 / 1.828
-     - 0.980 / 1.087 / 1.046
-     - 0.661 / 0.729 / 0.703
+     - 1.713 / 1.896 / 1.825
+     - 0.979 / 1.086 / 1.044
+     - 0.660 / 0.727 / 0.702
    * - smp_clk
      - 215
-     - 1.543 / 1.596 / 1.577
-     - 0.875 / 0.908 / 0.896
-     - 0.592 / 0.614 / 0.606
+     - 1.547 / 1.604 / 1.583
+     - 0.877 / 0.913 / 0.899
+     - 0.593 / 0.617 / 0.608
 
 In shift mode the one test clock reaches the same registers with the same insertion. The
-frozen level's insertion is up to 0.13 ns shorter (run 17, in its record).
+frozen level's insertion is up to 0.15 ns shorter (run 19, in its record).
 
 The SRAMs have only a typical view in the kit. The flow reads it at both corners and the
 SDC derates its cells by 10% (late 1.10, early 0.90), so every path through an SRAM, in
@@ -190,23 +190,23 @@ both are tied low by the chip.
 What the ECO changed
 --------------------
 
-The ECO level is the frozen database repaired in place under the revised kit (run 17):
+The ECO level is the frozen database repaired in place under the revised kit (run 19):
 no port, pin, pin order, outline or macro moved, the logic is the frozen netlist's up to
 sizes and buffers, and signoff's frozen check holds every other cell in its frozen place.
-Against the frozen level's 44,201 standard cells (fill, decap and taps left out of both
+Against the frozen level's 44,237 standard cells (fill, decap and taps left out of both
 counts), ``make eco-changes`` counts:
 
-- 135 cells added: 102 antenna diodes, 26 signal buffers (``buf_4`` to ``buf_8``) from the
-  repair rounds' slew, load and setup repair, and 7 clock buffers (5 ``clkbuf_4`` and 2
-  ``clkbuf_16``); the route repair's balance step put 4 balance buffers into port-register
-  groups;
-- 2 cells removed: port-register balance buffers that the balance step took out of their
-  groups;
-- 181 cells resized, most one drive up (small gates, buffers, and 57 registers), and 76
-  cells moved to the nearest free sites;
-- in all 394 changes, 0.89% of the frozen cells, against the 5% that the ECO may change.
+- 398 cells added: 359 antenna diodes from the repair rounds' antenna repair, 30 signal
+  buffers (``buf_4`` to ``buf_16``) from their slew, load and setup repair, and 9 clock
+  buffers (7 ``clkbuf_4`` and 2 ``clkbuf_16``); the route repair's balance step put 5
+  balance buffers into port-register groups;
+- 1 cell removed: a port-register balance buffer that the balance step took out of its
+  group;
+- 190 cells resized, most one drive up, and 81 cells moved to the nearest free sites;
+- in all 670 changes, 1.51% of the frozen cells, against the 5% that the ECO may change
+  (signoff's own count, which leaves the diodes out of the added cells, gives 0.697%).
 
-No instance of a banned cell is left (0 of 41,518 standard cells, ``make check-banned`` in
-run 17). The views of the
+No instance of a banned cell is left (0 of 41,561 standard cells, ``make check-banned`` in
+run 19). The views of the
 ECO level differ from the frozen level's in the cells above, their routing, and the revised
 extraction behind the Liberty models and SPEF.

@@ -318,3 +318,23 @@ has a short record beside this file.
      - 0 (KLayout deck)
      - 400,951
      - 18_antenna_gates.rst
+   * - release 1.3, frozen level (run 19)
+     - ccaf366
+     - route antenna to views; SIGNOFF PASS (29), ``--release`` SIGNOFF PASS (30)
+     - +0.347
+     - 0
+     - +0.050 (ff)
+     - 0
+     - 0 (KLayout deck)
+     - 400,951
+     - 19_release_antenna.rst
+   * - release 1.3, ECO level (run 19)
+     - 4d9bf48, 933b536
+     - ECO to views; SIGNOFF PASS (29), ``--release`` SIGNOFF PASS (31)
+     - +0.159
+     - 0
+     - +0.048 (ff)
+     - 0
+     - 0 (KLayout deck)
+     - 402,701
+     - 19_release_antenna.rst
