@@ -15,8 +15,8 @@ under the north pins.
 
 ## Release 1.3, the last signed-off release
 
-Release 1.3 is the commit that carries run 19's records
-(runs/19_release_antenna.rst). Its flow is that of `ccaf366`, its RTL that of `0f81988`
+Release 1.3 is commit `1477a73`, which carries run 19's records
+(runs/19_release_antenna.rst); the commits after it change only this README. Its flow is that of `ccaf366`, its RTL that of `0f81988`
 (release 1.2's), and its `[frozen]` table that of `4d9bf48`; `signoff/pending` is empty.
 
 Release 1.2's GDS of each level breaks the kit's antenna rules on 15 nets, measured with
